@@ -179,3 +179,4 @@ include ci.mk
 include signoff.mk
 include handoff.mk
 include formal.mk
+include eco.mk

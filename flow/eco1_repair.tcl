@@ -1,0 +1,86 @@
+# Repair timing and antennas on the extracted layout after the ECO
+
+set ::clock_tree_built 1
+source flow/setup_corners.tcl
+source flow/reports.tcl
+source flow/extract.tcl
+source flow/eco1_legalize.tcl
+set block [ord::get_db_block]
+set stage $flow_dir/eco1_repair
+file mkdir $stage
+
+# Save the routed layout ahead of extraction, which drops the router's patches
+save_stage eco1_repair
+
+# Time the routed wires
+extract_corners $stage $design
+report_scenes extracted
+
+# Repair only what breaks a limit or misses a margin on the extracted layout. Cells stay where they are
+# and the clock tree is left alone, so that the repair adds or sizes cells and nothing else moves.
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set old_insts [$inst getName] [[$inst getMaster] getName]
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock [string map {: -} $::env(CTS_TRUNK_LAYERS)]
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Buffer the nets that the new cone loads beyond the cells' fanout, slew or load limits
+repair_design
+
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_cell_moves -skip_last_gasp
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_last_gasp
+
+# Legalize what the repair added or sized, and take up the wires on its nets
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_insts $name] || [dict get $old_insts $name] ne [[$inst getMaster] getName]} {
+    lappend changed_insts $name
+  }
+}
+set changed_nets [dict create]
+if {[llength $changed_insts] > 0} {
+  legalize_new_cells $changed_insts ECO1_REPAIR_FILL_
+  foreach name $changed_insts {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "eco1_repair: [llength $changed_insts] cells added or sized, [dict size $changed_nets] nets to route again"
+global_route -end_incremental -congestion_report_file $stage/congestion.rpt
+if {[dict size $changed_nets] > 0} {
+  detailed_route -output_drc $stage/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
+
+# Mend antenna faults, and route again after each round
+for {set round 1} {$round <= 3} {incr round} {
+  set antennas [check_antennas]
+  puts "eco1_repair: $antennas nets break the antenna rules"
+  if {$antennas == 0} {
+    break
+  }
+  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_route -output_drc $stage/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
+set file [open $stage/changed.txt w]
+puts $file [join $changed_insts \n]
+close $file
+if {[llength $changed_insts] > 0 || $round > 1} {
+  save_stage eco1_repair
+}
