@@ -1,11 +1,11 @@
 # Continuous integration
 
 CI_DIR ?= build/ci
-CI_STEPS = ci-model ci-vectors ci-function ci-units ci-flow equivalence
+CI_STEPS = ci-model ci-vectors ci-function ci-units ci-eco1 ci-flow equivalence
 
 include tools/equivalence.mk
 
-.PHONY: ci ci-model ci-vectors ci-function ci-units netlist
+.PHONY: ci ci-model ci-vectors ci-function ci-units ci-eco1 netlist
 
 # Run every step in order and stop at the first that fails
 ci:
@@ -48,6 +48,11 @@ ci-vectors:
 # Design, testbench and mutants
 ci-function:
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+# ECO 1 on its patched copy: the frequency deinterleaver's unit bench, then design and bench
+ci-eco1: eco1-source
+	@$(MAKE) --no-print-directory -C $(ECO1_SRC) unit-freq_deint
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/eco1
 
 # Unit testbenches, each with its own files, which are listed once in the build
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
