@@ -177,6 +177,7 @@ FORCE:
 
 include ci.mk
 include signoff.mk
+include shift_hold.mk
 include handoff.mk
 include formal.mk
 include eco.mk
