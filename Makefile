@@ -102,7 +102,10 @@ $(FLOW_DIR)/final/$(DESIGN_NAME).gds: $(FLOW_DIR)/final/gds.sha
 
 # Hand-off views: GDS, abstract, timing views and parasitics per corner, netlist, constraints per mode.
 # The parasitics and timing views come from the sign-off run that judged the layout, with its Liberty.
+# The views are release 1.1's, from the layout after ECO 1 and that layout's sign-off run.
 SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)
+VIEW_STAGE ?= eco1_final
+VIEW_SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)-eco1
 VIEWS_DIR ?= build/views
 export VIEWS_DIR
 VIEW_CORNERS = slow typ fast
@@ -111,26 +114,26 @@ VIEW_CORNER_typ = typ_1p20V_25C
 VIEW_CORNER_fast = fast_1p32V_m40C
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v _func.sdc _shift.sdc \
                $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
-VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_DIR)/parasitics/$(VIEW_CORNER_$(corner)).spef)
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_SIGNOFF_DIR)/parasitics/$(VIEW_CORNER_$(corner)).spef)
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/inputs.sha: $(call stage_db,final) FORCE
+$(VIEWS_DIR)/inputs.sha: $(call stage_db,$(VIEW_STAGE)) FORCE
 	@for spef in $(VIEW_SPEFS); do test -f $$spef || { echo "views: $$spef is missing: run make signoff first"; exit 1; }; done
-	$(call refresh_stamp,$(FLOW_DIR)/final/$(DESIGN_NAME).odb $(VIEW_SPEFS) flow/views.tcl flow/timing_model.tcl \
+	$(call refresh_stamp,$(FLOW_DIR)/$(VIEW_STAGE)/$(DESIGN_NAME).odb $(VIEW_SPEFS) flow/views.tcl flow/timing_model.tcl \
 	  flow/setup_corners.tcl $(SDC_FILE) $(SHIFT_SDC_FILE),$(VIEW_SETTINGS))
 
-$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FLOW_DIR)/final/$(DESIGN_NAME).gds
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FLOW_DIR)/$(VIEW_STAGE)/$(DESIGN_NAME).gds
 	@mkdir -p $(@D)
 	@cp $< $@
 
 $(VIEWS_DIR)/$(DESIGN_NAME).v: $(VIEWS_DIR)/inputs.sha
-	@cp $(FLOW_DIR)/final/$(DESIGN_NAME).v $@
+	@cp $(FLOW_DIR)/$(VIEW_STAGE)/$(DESIGN_NAME).v $@
 
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEWS_DIR)/inputs.sha
-	@cp $(SIGNOFF_DIR)/parasitics/$(VIEW_CORNER_$*).spef $@
+	@cp $(VIEW_SIGNOFF_DIR)/parasitics/$(VIEW_CORNER_$*).spef $@
 
 $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc &: $(VIEWS_DIR)/inputs.sha
-	@FLOW_INPUT=final $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 || { tail -20 $(VIEWS_DIR)/views.log; exit 1; }
+	@FLOW_INPUT=$(VIEW_STAGE) $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 || { tail -20 $(VIEWS_DIR)/views.log; exit 1; }
 	@grep -h "^views:" $(VIEWS_DIR)/views.log
 
 # The timing views are written one corner a session, from constraints without the ports' driving cells
@@ -138,7 +141,7 @@ $(VIEWS_DIR)/func_undriven.sdc: $(VIEWS_DIR)/inputs.sha
 	@grep -v "^set_driving_cell" $(SDC_FILE) > $@
 
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/inputs.sha $(VIEWS_DIR)/func_undriven.sdc
-	@VIEW_CORNER=$* VIEW_SPEF=$(SIGNOFF_DIR)/parasitics/$(VIEW_CORNER_$*).spef $(LAYOUT_RUN) flow/timing_model.tcl \
+	@FLOW_INPUT=$(VIEW_STAGE) VIEW_CORNER=$* VIEW_SPEF=$(VIEW_SIGNOFF_DIR)/parasitics/$(VIEW_CORNER_$*).spef $(LAYOUT_RUN) flow/timing_model.tcl \
 	  > $(VIEWS_DIR)/timing_model_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_model_$*.log; exit 1; }
 	@grep -h "^views:" $(VIEWS_DIR)/timing_model_$*.log
 

@@ -3,9 +3,10 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_FILES = $(notdir $(VIEW_FILES))
 
-# Port timing of the views may differ from the run's by 25 ps. Written from the run's own Liberty and
-# parasitics, the views of the main clock's ports still differ by about 1.1% of that clock's insertion delay
-# (22 ps at the slow corner, 13 ps at the fast one), and those of cfg_clk by about 1 ps.
+# Port timing of the views may differ from the run's by 25 ps. The main clock's pin net runs about 650 um
+# unbuffered to its root buffer. A view times that net from a ramp at the pin, while the run drives the
+# extracted net from the port's driving cell, so the main clock's ports differ by up to 23 ps (slow) and
+# 14 ps (fast). Those of cfg_clk, which is buffered at its pin, differ by 3 ps at most.
 HANDOFF_TOLERANCE ?= 0.025
 
 # Port drivers are timed with the platform's cell views, which sign-off reads. {corner} stands for the run's corner.
@@ -17,7 +18,7 @@ handoff: check-tools handoff-power handoff-readback
 	@cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_FILES) source.txt power/*.txt power/*.csv power/grid/* readback.log > manifest.txt
 	@echo "handoff: the set is in $(HANDOFF_DIR), listed with checksums in $(HANDOFF_DIR)/manifest.txt"
 
-# The set rests on the last whole sign-off run in SIGNOFF_DIR, which `make signoff` writes. That run must have
+# The set rests on the last whole sign-off run in VIEW_SIGNOFF_DIR, which `make signoff` writes. That run must have
 # judged the very layout of the views, so from a clean checkout run `make signoff` before `make handoff`.
 handoff-source: views
 	@test "$(abspath $(HANDOFF_DIR))" != "$(abspath $(VIEWS_DIR))" \
@@ -25,7 +26,7 @@ handoff-source: views
 	@mkdir -p $(HANDOFF_DIR)
 	@rm -rf $(HANDOFF_DIR)/power $(HANDOFF_DIR)/readback
 	@rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES) source.txt power.log readback.log manifest.txt)
-	@python3 flow/handoff_run.py --run $(SIGNOFF_DIR) --gds $(VIEWS_DIR)/$(DESIGN_NAME).gds --design $(DESIGN_NAME) \
+	@python3 flow/handoff_run.py --run $(VIEW_SIGNOFF_DIR) --gds $(VIEWS_DIR)/$(DESIGN_NAME).gds --design $(DESIGN_NAME) \
 	  --out $(HANDOFF_DIR)/source.txt
 
 handoff-views: handoff-source
@@ -33,11 +34,11 @@ handoff-views: handoff-source
 	@echo "handoff: copied $(words $(VIEW_FILES)) views from $(VIEWS_DIR)"
 
 handoff-power: handoff-views
-	@$(OPENROAD) -python flow/handoff_power.py --run $(SIGNOFF_DIR) --out $(HANDOFF_DIR)/power \
+	@$(OPENROAD) -python flow/handoff_power.py --run $(VIEW_SIGNOFF_DIR) --out $(HANDOFF_DIR)/power \
 	  > $(HANDOFF_DIR)/power.log 2>&1 || { grep -h "FAIL" $(HANDOFF_DIR)/power.log; tail -5 $(HANDOFF_DIR)/power.log; exit 1; }
 	@grep -h "^handoff power:" $(HANDOFF_DIR)/power.log
 
 handoff-readback: handoff-views
-	@set -o pipefail; python3 flow/handoff_readback.py --views $(HANDOFF_DIR) --run $(SIGNOFF_DIR) --design $(DESIGN_NAME) \
+	@set -o pipefail; python3 flow/handoff_readback.py --views $(HANDOFF_DIR) --run $(VIEW_SIGNOFF_DIR) --design $(DESIGN_NAME) \
 	  --tech-lef $(TECH_LEF) --driver-libs '$(HANDOFF_DRIVER_LIBS)' --tolerance $(HANDOFF_TOLERANCE) \
 	  --openroad $(OPENROAD) --threads $(THREADS) --work $(HANDOFF_DIR)/readback | tee $(HANDOFF_DIR)/readback.log

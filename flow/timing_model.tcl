@@ -10,7 +10,7 @@ set views $::env(VIEWS_DIR)
 foreach lib $::env(VIEW_[string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(FLOW_DIR)/final/$design.odb
+read_db $::env(FLOW_DIR)/$::env(FLOW_INPUT)/$design.odb
 read_spef $::env(VIEW_SPEF)
 
 # Constrain without the ports' driving cells, which would count into every arc of the view
