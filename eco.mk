@@ -105,7 +105,14 @@ eco1-patch: $(call stage_db,eco1_patch)
 eco1-place: $(call stage_db,eco1_place)
 eco1-route: $(call stage_db,eco1_route)
 eco1-repair: $(call stage_db,eco1_repair)
-eco1-final: $(call stage_db,eco1_final) $(FLOW_DIR)/eco1_final/$(DESIGN_NAME).gds
+eco1-final: $(call stage_db,eco1_final) $(FLOW_DIR)/eco1_final/$(DESIGN_NAME).gds runs/eco1.png
+
+# Picture of the changed corner of the layout
+runs/eco1.png: $(call stage_db,eco1_final) flow/eco1_picture.tcl
+	@PICTURE_DEF=$(FLOW_DIR)/eco1_final/$(DESIGN_NAME).def PICTURE_PNG=$@ PICTURE_AREA="0 800 1200 1600" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/eco1_picture.tcl > $(FLOW_DIR)/eco1_final/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/eco1_final/picture.log; exit 1; }
+	@echo "picture: $@"
 
 # Sign-off of the ECO's layout, and the project's own checks on it
 ECO1_CONFIG = signoff/$(DESIGN_NAME)_eco1.toml

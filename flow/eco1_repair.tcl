@@ -28,11 +28,29 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
+# Only the ECO's own cells may be sized, since a larger cell among locked neighbours would move
+set file [open $flow_dir/eco1_patch/added.txt]
+set added [dict create]
+foreach line [split [string trim [read $file]] \n] {
+  dict set added [lindex $line 0] 1
+}
+close $file
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $added [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+
 # Buffer the nets that the new cone loads beyond the cells' fanout, slew or load limits
 repair_design
 
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_cell_moves -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_last_gasp
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 
 # Legalize what the repair added or sized, and take up the wires on its nets
 set changed_insts {}
