@@ -16,6 +16,11 @@ CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
 CTS_MACRO_TOOL_ARGS = -max_skew $(CTS_MACRO_MAX_SKEW)
 export CTS_TOOL_ARGS CTS_MACRO_TOOL_ARGS
 
+# Repair options beyond OpenROAD's: an ECO's repair moves no cell, so that only the cells it adds or
+# sizes change place
+ECO_REPAIR_TOOL_ARGS = -skip_cell_moves
+export ECO_REPAIR_TOOL_ARGS
+
 # Router commands beyond OpenROAD's, as procedures that the layout scripts call
 export LAYOUT_HOOKS = tools/layout_hooks.tcl
 
