@@ -46,8 +46,8 @@ foreach inst [$block getInsts] {
 # Buffer the nets that the new cone loads beyond the cells' fanout, slew or load limits
 repair_design
 
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_cell_moves -skip_last_gasp
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_last_gasp
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_last_gasp {*}$::env(ECO_REPAIR_TOOL_ARGS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_last_gasp {*}$::env(ECO_REPAIR_TOOL_ARGS)
 foreach inst $held {
   $inst setDoNotTouch 0
 }
