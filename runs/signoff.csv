@@ -17,3 +17,21 @@ wellfleet_fec,setup_slack_ns,0.425412
 wellfleet_fec,synth_cells,20558
 wellfleet_fec,timed_endpoints,27600
 wellfleet_fec,wire_length_um,2.38725e+06
+wellfleet_fec-eco1,bench_acs_units,32
+wellfleet_fec-eco1,bench_cycles_per_bit,4
+wellfleet_fec-eco1,bench_peak_from_ns,4.27612e+06
+wellfleet_fec-eco1,bench_peak_to_ns,4.28049e+06
+wellfleet_fec-eco1,cell_area_um2,608561
+wellfleet_fec-eco1,core_area_um2,9.86487e+06
+wellfleet_fec-eco1,decode_rate_ratio,1
+wellfleet_fec-eco1,die_area_um2,1.02864e+07
+wellfleet_fec-eco1,excepted_endpoints,220
+wellfleet_fec-eco1,exceptions,9
+wellfleet_fec-eco1,hold_slack_ns,0.113361
+wellfleet_fec-eco1,max_delays_ns,11.43
+wellfleet_fec-eco1,period_ns,11.43
+wellfleet_fec-eco1,power_mw,27.0595
+wellfleet_fec-eco1,setup_slack_ns,0.424919
+wellfleet_fec-eco1,synth_cells,21107
+wellfleet_fec-eco1,timed_endpoints,27600
+wellfleet_fec-eco1,wire_length_um,2.48167e+06

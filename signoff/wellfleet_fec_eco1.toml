@@ -152,6 +152,19 @@ sources.VSS = [["TopMetal2", 650.16, 2705.26], ["TopMetal2", 1370.16, 2705.26], 
                ["TopMetal2", 2810.16, 2705.26], ["TopMetal2", 3530.16, 2705.26]]
 
 # Own targets
+# No cell that the ECO does not change may move
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The first whole run added 892 cells: the cone's 883 and 9 repair buffers. The bound takes the
+# cone and twice that many buffers, so that any growth of the change beyond its repairs fails.
+[[goal]]
+figure = "cells_added"
+max = 901
+
+# The first whole run routed 1,270 nets again: 959 whose pins changed and 311 neighbours that the
+# router ripped up. The bound allows 10% more of the router's rip-up.
+[[goal]]
+figure = "nets_rerouted"
+max = 1400
