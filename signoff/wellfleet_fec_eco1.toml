@@ -163,8 +163,9 @@ max = 0
 figure = "cells_added"
 max = 901
 
-# The first whole run routed 1,270 nets again: 959 whose pins changed and 311 neighbours that the
-# router ripped up. The bound allows 10% more of the router's rip-up.
+# The first whole run routed 1,270 nets again, against 942 whose pins the patch changed and 17 on
+# the repair's buffers. The rest are neighbours whose wires the router moved, and the bound allows
+# about 10% more of those.
 [[goal]]
 figure = "nets_rerouted"
 max = 1400
