@@ -218,8 +218,8 @@ Bursts
 ~~~~~~
 
 A symbol is a burst of 384 cells in the order of arrival of the data carriers, which the block reorders by the
-carrier randomization (until the standard's table is in, the RTL and the reference model use a placeholder
-permutation). The first cell of a burst carries ``cell_first``. ``cell_frame`` is read only on that
+carrier randomization of :doc:`isdbt_functions` (the standard's Mode 3 table from release 1.1, a placeholder
+permutation in release 1.0). The first cell of a burst carries ``cell_first``. ``cell_frame`` is read only on that
 cell and marks the first symbol of an OFDM frame (204 symbols). The cells of a burst are normally sent on
 consecutive cycles. A gap in ``cell_valid`` inside a burst is allowed and only delays the rest of the burst.
 

@@ -74,24 +74,37 @@ Carrier rotation and randomization
 ----------------------------------
 
 The standard's frequency interleaving (Chapter 3, frequency interleaving) rotates the carriers of a
-segment by its segment number and then permutes them by a randomization table for the mode. The
-receiver takes the one segment alone, so the rotation is zero. Received data-carrier position
-``j`` (0 to 383, in order of arrival in the burst) holds time-interleaver carrier ``i = P[j]``, and
-``u_freq_deint`` reads its symbol buffer at position ``j`` when it needs carrier ``i``.
+segment by its segment number and then permutes them by the intra-segment randomization table of
+the mode. The receiver takes the one segment alone, so the rotation is zero. The transmitter places
+time-interleaver carrier ``i`` (0 to 383) on data-carrier position ``P[i]`` (0 to 383, in order of
+frequency, which is the order of arrival in the burst), so ``u_freq_deint`` reads its symbol buffer
+at position ``P[i]`` when it needs carrier ``i``.
 
-The Mode 3 randomization table of the standard was not available to the project. Until it is, the
-RTL and the model use the placeholder permutation below, which is *not* the standard's table. Both
-take it from ``model/carrier_table.py``, which also generates ``rtl/carrier_position.sv``:
+Release 1.1 uses the standard's Mode 3 table. It is typed into ``model/carrier_table.py``, which
+checks that it is a permutation of 0 to 383 and generates ``rtl/carrier_position.sv`` from it. The
+figures come from the Mode 3 table of the frequency deinterleaver of an open-source ISDB-T receiver
+(gr-isdbt), which reads carrier ``i`` from position ``P[i]`` as above. They have not been compared
+with the table printed in the standard. The entries that a test checks by value are these:
 
 .. list-table::
    :header-rows: 1
 
-   * - Direction
-     - Placeholder rule
-   * - Carrier ``i`` to position ``j``
-     - ``j = (173 i + 29) mod 384``
-   * - Position ``j`` to carrier ``i``
-     - ``i = 293 (j - 29) mod 384``
+   * - Carrier ``i``
+     - 0
+     - 1
+     - 2
+     - 383
+   * - Position ``P[i]``
+     - 62
+     - 13
+     - 371
+     - 51
+
+Release 1.0 used a placeholder permutation, ``P[i] = (173 i + 29) mod 384``, in place of the
+standard's table. Release 1.1 changes the table as a functional ECO on release 1.0's layout, so the
+table, the generated lookup and the tests that change are kept as a patch, ``eco/carrier_table.patch``.
+``make eco1-source`` applies it to a copy of the project in ``build/eco1/src`` and generates that
+copy's vectors from the patched model. The vectors in ``tests/cases/`` are release 1.0's.
 
 Time interleaving
 -----------------
@@ -426,9 +439,8 @@ RTL follows the decision rules exactly.
 Open items
 ----------
 
-- The Mode 3 carrier randomization table of the standard is not in the project. The placeholder
-  permutation above must be replaced by the standard's table, and ``rtl/carrier_position.sv``
-  and the vectors must then be generated again.
+- The Mode 3 carrier randomization table was typed in from an open-source receiver and has not
+  been compared with the table printed in the standard.
 - The subsection numbers of Chapter 3 and the standard's tables of delay adjustments were not
   checked against the text. The time and byte adjustments above are derived from the rule of whole
   frames, and the bit adjustment is this design's convention.

@@ -455,3 +455,35 @@ static drop must stay at or below 2% a rail at 1.25 times peak, which is 1.6%
 at peak as sign-off measures it, and every strap and via must stay below 70%
 of its DC current limit at 125 C. TopMetal2 lines wider than 5 um that run side
 by side for over 50 um keep 5 um apart.
+
+Engineering changes
+-------------------
+
+A change after release is made as a functional ECO on the released layout, so that everything it
+does not touch keeps its place, its wires and its sign-off. The released design's RTL, tests and
+scripts stay as they are and still rebuild that layout. The change is a patch in ``eco/`` that
+make applies to a copy of the project, a script for each step on the released database, and a
+sign-off configuration of its own with the same limits and a ``[frozen]`` table.
+
+ECO 1 (release 1.1) puts the standard's Mode 3 carrier randomization table into the frequency
+deinterleaver's lookup, ``u_freq_deint.u_carrier_position``, in place of the placeholder permutation
+of release 1.0. Only the fan-in cone of ``u_freq_deint.position`` changes, so the ECO runs these
+steps:
+
+#. Synthesize the patched RTL with the release's synthesis script.
+#. Collect that cone in the new netlist, back to registers, clock gates, macros and ports.
+#. In the released database, disconnect the old cone from the position register's data pins,
+   build the new cone from the same cells, joined to the layout's registers by name (and to the
+   two ports behind their input buffers), and remove the old cells that then drive nothing.
+#. Place the new cells on the nearest empty square that holds them at a density of 0.35, and
+   legalize them with every other cell locked. The rows beside the position register are full,
+   and a cone legalized there overflows the routing.
+#. Route only the nets whose pins changed, then repair fanout, slew, setup and hold on the
+   extracted wires. Cells outside the ECO are neither moved nor sized, so the repairs can only add
+   buffers.
+#. Write the final database, netlist, parasitics and GDS.
+
+The ECO's sign-off configuration (``signoff/wellfleet_fec_eco1.toml``) compares the result with
+release 1.0's final layout and holds the ports, pins, pin order, outline, clock tree, placement
+(less the removed cells, which it lists) and the TopMetal1 and TopMetal2 grid unchanged. Its own
+targets are that no unchanged cell moves, and bounds on the cells added and the nets routed again.

@@ -125,6 +125,25 @@ the comparison, not assumed. Both copies keep the same state, the walk has pushe
 past the first 128, and the LIFO never holds more bits than it has freed, so at step 192 the last
 push leaves no space for a request.
 
+ECO 1
+-----
+
+Release 1.1 changes the carrier randomization table by a functional ECO (see
+:doc:`isdbt_functions`). Its RTL and test changes are a patch that ``make eco1-source`` applies to
+a copy of the project, whose vectors it generates from the patched model. The patched copy is
+verified as the release is:
+
+- The unit bench of the frequency deinterleaver reads the model's table, which the generator
+  writes beside the vectors, and checks all 384 lookups against it and entries 0, 1, 2 and 383 by
+  value (62, 13, 371 and 51).
+- The top-level bench, coverage and mutants run on the patched RTL through the ECO's sign-off
+  configuration, ``signoff/wellfleet_fec_eco1.toml``. The bench takes the copy's vectors from its
+  ``+cases`` argument.
+- Release 1.0's vectors fail every run of the bench on the patched RTL, so the bench tells the two
+  tables apart (``runs/eco1-1.rst``).
+- The patched bench also judges the packets of the sustained run. Release 1.0's sustained run
+  measured the rate and the peak-power window only, and passed with every packet errored.
+
 Equivalence
 -----------
 
@@ -136,7 +155,8 @@ Not verified
 ------------
 
 * The frame-start alignment against the standard's delay-adjustment tables, and the carrier
-  randomization table, which is a placeholder (see :doc:`isdbt_functions`).
+  randomization table against the table printed in the standard (see :doc:`isdbt_functions`).
+* Release 1.0's sustained run does not judge its packets (see ECO 1 above).
 * Gate-level simulation with delays.
 * A lockup latch of the wrong polarity passes the zero-delay scan shift run; only shift-mode
   timing analysis shows it.
