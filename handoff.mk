@@ -27,6 +27,7 @@ handoff-source: views
 	@rm -rf $(HANDOFF_DIR)/power $(HANDOFF_DIR)/readback
 	@rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES) source.txt power.log readback.log manifest.txt)
 	@python3 flow/handoff_run.py --run $(VIEW_SIGNOFF_DIR) --gds $(VIEWS_DIR)/$(DESIGN_NAME).gds --design $(DESIGN_NAME) \
+	  --layout-gds $(FLOW_DIR)/$(VIEW_STAGE)/$(DESIGN_NAME).gds --layout-def $(FLOW_DIR)/$(VIEW_STAGE)/$(DESIGN_NAME).def \
 	  --out $(HANDOFF_DIR)/source.txt
 
 handoff-views: handoff-source

@@ -52,12 +52,11 @@ def check_items(report, check):
     return {item["name"]: item for item in report["checks"][check].get("items", [])}
 
 
-def judged_file(report, suffix):
-    """Path and digest of the input that ends in suffix, as the run recorded it."""
-    found = [(path, digest) for path, digest in report["inputs"].items() if path.endswith(suffix)]
-    if len(found) != 1:
-        raise Miss(f"the sign-off report lists {len(found)} inputs ending in {suffix}, not one")
-    return found[0]
+def judged_file(report, path):
+    """Digest of an input of the run, as the run recorded it."""
+    if path not in report["inputs"]:
+        raise Miss(f"the sign-off report does not list {path} among its inputs")
+    return path, report["inputs"][path]
 
 
 def corner_folder(run, mode, role):
@@ -80,6 +79,8 @@ def main():
     parser.add_argument("--run", required=True, help="sign-off run folder, holding report.json")
     parser.add_argument("--gds", required=True, help="GDS of the hand-off")
     parser.add_argument("--design", default="wellfleet_fec")
+    parser.add_argument("--layout-gds", required=True, help="the layout's GDS as the configuration names it")
+    parser.add_argument("--layout-def", required=True, help="the layout's DEF as the configuration names it")
     parser.add_argument("--out", required=True, help="record of the run that the hand-off rests on")
     args = parser.parse_args()
 
@@ -99,8 +100,8 @@ def main():
     folders = [corner_folder(args.run, "func", role) for role in CORNER_ROLES]
 
     # The run must have judged the layout that the views were written from
-    gds_input, gds_digest = judged_file(report, f"{args.design}.gds")
-    def_input, def_digest = judged_file(report, f"{args.design}.def")
+    gds_input, gds_digest = judged_file(report, args.layout_gds)
+    def_input, def_digest = judged_file(report, args.layout_def)
     if not os.path.isfile(args.gds):
         raise Miss(f"{args.gds} is missing")
     digest = sha256(args.gds)
