@@ -64,7 +64,7 @@ export ECO1_NETLIST
 
 # Fan-in cone of the changed registers in the patched netlist
 $(FLOW_DIR)/eco1_cone/inputs.sha: $(ECO1_NETLIST) FORCE
-	$(call refresh_stamp,$(ECO1_NETLIST) flow/eco1_cone.tcl,ECO1_REGISTERS SLOW_LIB_FILES TOOL_VERSIONS)
+	$(call refresh_stamp,$(ECO1_NETLIST) flow/eco1_cone.tcl flow/eco1_procs.tcl,ECO1_REGISTERS SLOW_LIB_FILES TOOL_VERSIONS)
 
 $(FLOW_DIR)/eco1_cone/cone.tcl: $(FLOW_DIR)/eco1_cone/inputs.sha
 	@$(LAYOUT_RUN) flow/eco1_cone.tcl > $(FLOW_DIR)/eco1_cone/log.txt 2>&1 || { tail -20 $(FLOW_DIR)/eco1_cone/log.txt; exit 1; }
@@ -82,10 +82,10 @@ ECO1_REPAIR_SETTINGS = ECO_REPAIR_TOOL_ARGS ROUTE_SETUP_MARGIN ECO_HOLD_MARGIN R
                        FAST_LIB_FILES TOOL_VERSIONS
 ECO1_ROUTE_SETTINGS = ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_TRUNK_LAYERS ANTENNA_CELL ANTENNA_MARGIN \
                       DONT_USE_CELLS TOOL_VERSIONS
-$(eval $(call layout_stage,eco1_patch,ECO1_STAGE_SETTINGS,$(call stage_db,final) $(FLOW_DIR)/eco1_cone/cone.tcl,,final))
-$(eval $(call layout_stage,eco1_place,ECO1_PLACE_SETTINGS,$(call stage_db,eco1_patch),flow/eco1_legalize.tcl,eco1_patch))
+$(eval $(call layout_stage,eco1_patch,ECO1_STAGE_SETTINGS,$(call stage_db,final) $(FLOW_DIR)/eco1_cone/cone.tcl,flow/eco1_procs.tcl,final))
+$(eval $(call layout_stage,eco1_place,ECO1_PLACE_SETTINGS,$(call stage_db,eco1_patch),flow/eco1_procs.tcl,eco1_patch))
 $(eval $(call layout_stage,eco1_route,ECO1_ROUTE_SETTINGS,$(call stage_db,eco1_place),,eco1_place))
-$(eval $(call layout_stage,eco1_repair,ECO1_REPAIR_SETTINGS,$(call stage_db,eco1_route),flow/eco1_legalize.tcl flow/setup_corners.tcl flow/reports.tcl flow/extract.tcl,eco1_route))
+$(eval $(call layout_stage,eco1_repair,ECO1_REPAIR_SETTINGS,$(call stage_db,eco1_route),flow/eco1_procs.tcl flow/setup_corners.tcl flow/reports.tcl flow/extract.tcl,eco1_route))
 $(eval $(call layout_stage,eco1_final,FINAL_SETTINGS,$(call stage_db,eco1_repair),flow/setup_corners.tcl flow/reports.tcl flow/extract.tcl,eco1_repair))
 
 # GDS of the ECO's layout

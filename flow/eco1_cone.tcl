@@ -1,6 +1,7 @@
 # Fan-in cone of the changed registers in the patched netlist
 
 set_thread_count $::env(THREADS)
+source flow/eco1_procs.tcl
 set design $::env(DESIGN_NAME)
 set out $::env(FLOW_DIR)/eco1_cone
 file mkdir $out
@@ -17,15 +18,6 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_verilog $::env(ECO1_NETLIST)
 link_design $design
 set block [ord::get_db_block]
-
-# A cone ends at registers, clock gates, macros and ports
-proc cone_boundary {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    return 1
-  }
-  return [regexp {^sg13g2_(s?df|dl|s?lgcp)} [$master getName]]
-}
 
 # Name the source of a net: a boundary pin, a port, or the output of a cone cell
 proc net_source {net} {

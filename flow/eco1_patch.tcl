@@ -2,19 +2,11 @@
 
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/eco1_procs.tcl
 set block [ord::get_db_block]
 set stage $flow_dir/eco1_patch
 file mkdir $stage
 source $flow_dir/eco1_cone/cone.tcl
-
-# A cone ends at the same cells as in the patched netlist
-proc cone_boundary {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    return 1
-  }
-  return [regexp {^sg13g2_(s?df|dl|s?lgcp)} [$master getName]]
-}
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {

@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/setup.tcl
-source flow/eco1_legalize.tcl
+source flow/eco1_procs.tcl
 set block [ord::get_db_block]
 set stage $flow_dir/eco1_place
 file mkdir $stage

@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 source flow/setup_corners.tcl
 source flow/reports.tcl
 source flow/extract.tcl
-source flow/eco1_legalize.tcl
+source flow/eco1_procs.tcl
 set block [ord::get_db_block]
 set stage $flow_dir/eco1_repair
 file mkdir $stage
@@ -80,25 +80,14 @@ if {[llength $changed_insts] > 0} {
 }
 puts "eco1_repair: [llength $changed_insts] cells added or sized, [dict size $changed_nets] nets to route again"
 global_route -end_incremental -congestion_report_file $stage/congestion.rpt
+set rounds 0
 if {[dict size $changed_nets] > 0} {
-  detailed_route -output_drc $stage/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  set rounds [route_and_mend eco1_repair]
 }
 
-# Mend antenna faults, and route again after each round
-for {set round 1} {$round <= 3} {incr round} {
-  set antennas [check_antennas]
-  puts "eco1_repair: $antennas nets break the antenna rules"
-  if {$antennas == 0} {
-    break
-  }
-  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_route -output_drc $stage/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-}
 set file [open $stage/changed.txt w]
 puts $file [join $changed_insts \n]
 close $file
-if {[llength $changed_insts] > 0 || $round > 1} {
+if {[llength $changed_insts] > 0 || $rounds > 0} {
   save_stage eco1_repair
 }

@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/eco1_procs.tcl
 set block [ord::get_db_block]
 set stage $flow_dir/eco1_route
 file mkdir $stage
@@ -35,19 +36,6 @@ foreach name $names {
 }
 puts "eco1_route: $touched nets to route"
 global_route -end_incremental -congestion_report_file $stage/congestion.rpt
-detailed_route -output_drc $stage/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-
-# Mend antenna faults on the new wires, and route again after each round
-for {set round 1} {$round <= 3} {incr round} {
-  set antennas [check_antennas]
-  puts "eco1_route: $antennas nets break the antenna rules"
-  if {$antennas == 0} {
-    break
-  }
-  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_route -output_drc $stage/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-}
+route_and_mend eco1_route
 
 save_stage eco1_route

@@ -1,4 +1,32 @@
-# Legalizing new cells in a routed layout
+# ECO procedures
+
+# A cone ends at registers, clock gates, macros and ports
+proc cone_boundary {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 1
+  }
+  return [regexp {^sg13g2_(s?df|dl|s?lgcp)} [$master getName]]
+}
+
+# Route in detail, then mend antenna faults and route again, up to three rounds. Returns the rounds
+# of antenna repair.
+proc route_and_mend {stage} {
+  set folder $::env(FLOW_DIR)/$stage
+  detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  for {set round 0} {$round < 3} {incr round} {
+    set antennas [check_antennas]
+    puts "$stage: $antennas nets break the antenna rules"
+    if {$antennas == 0} {
+      break
+    }
+    repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+      -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  }
+  return $round
+}
 
 # Place the named cells with every other cell locked, and fail if any other cell moves. Fill cells are
 # taken out for the legalizer and put back where their sites stay free, and the gaps are filled anew.
