@@ -1,5 +1,5 @@
 eco1-1: bringing the new lookup into the routed layout
-=====================================================
+======================================================
 
 ECO 1 replaces the placeholder carrier randomization table with the standard's Mode 3 table. The
 patched RTL was synthesized with the release flow's script, and the fan-in cone of

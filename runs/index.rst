@@ -188,6 +188,46 @@ the runs that decided something follow the table.
      - 0
      - 30,250
      - 54.80%
+   * - eco1-1, try 1
+     - before 38abe63
+     - ECO 1 routed, the new cells legalized far from the registers; fanout misses at sign-off
+     - +0.349 (flow)
+     - 0.000
+     - +0.100 (flow)
+     - 0
+     - 0
+     - 30,853
+     - n/a
+   * - eco1-1, try 2
+     - before 38abe63
+     - ECO 1 global route stopped, the new cells legalized in the full rows beside their registers
+     - n/a
+     - n/a
+     - n/a
+     - 4,855
+     - n/a
+     - n/a
+     - n/a
+   * - eco1-1, try 4
+     - 38abe63
+     - ECO 1 routed, the new cells spread over a free square at a density of 0.35
+     - +0.358 (flow)
+     - 0.000
+     - +0.100 (flow)
+     - 0
+     - 0
+     - 30,853
+     - n/a
+   * - eco1-2
+     - 9086c2a
+     - whole sign-off of the ECO's layout, SIGNOFF PASS, figures recorded
+     - +0.425
+     - 0.000
+     - +0.113
+     - 0
+     - 0
+     - 30,853
+     - 54.85%
 
 Records
 -------
@@ -207,3 +247,5 @@ Records
    handoff-1
    release-1
    release-2
+   eco1-1
+   eco1-2
