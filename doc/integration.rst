@@ -4,15 +4,32 @@ Integration notes
 Wellfleet-FEC is delivered as a hard block, ``wellfleet_fec``, with its own supply taps, clock
 entry and scan chains. This note gives what the chip level must provide and what the views give
 you. The ports and registers are specified in :doc:`interface`, and the figures below come from
-the release run, release-2, on commit 75f1a0e.
+the release run of release 1.1, release-3, on commit b8a7bf3.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO: the frequency deinterleaver's lookup now holds
+the standard's Mode 3 carrier randomization table in place of the placeholder permutation (see
+:doc:`isdbt_functions`). The ECO replaced the fan-in cone of the deinterleaver's position register
+in release 1.0's routed layout and left every other cell in place, so for chip integration these
+are unchanged from release 1.0:
+
+- the outline, the pins and their order on each edge, and the abstract's obstructions,
+- the clock tree, its cells, places and sinks, and so the clock arrivals below,
+- the supply grid on TopMetal1 and TopMetal2 and the tap positions,
+- the scan chains and their order.
+
+The netlist, the GDS and the parasitics change. Swap the views of release 1.0 for those of
+release 1.1 as a set.
 
 Views
 -----
 
-From a clean checkout, ``make signoff`` builds the layout from synthesis to GDS and signs it off,
-and ``make handoff`` then writes the whole hand-off set into ``build/handoff/`` from that run and
-reads the views back. The timing views and parasitics are those of the sign-off run, so
-``make views`` alone also needs it.
+From a clean checkout, ``make signoff`` builds release 1.0's layout from synthesis to GDS, applies
+ECO 1 to it, and signs off both layouts, and ``make handoff`` then writes release 1.1's hand-off
+set into ``build/handoff/`` from the ECO's sign-off run and reads the views back. The timing views
+and parasitics are those of the sign-off run, so ``make views`` alone also needs it.
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +52,14 @@ reads the views back. The timing views and parasitics are those of the sign-off 
    * - ``power/``
      - Static drop, tap currents and strap and via currents of each rail, at peak and at 1.25
        times peak
+
+The timing views give the clock-to-output arcs at their nominal delay and the setup and hold
+arcs with the block's 5% derates already in them, so apply the chip's own derates to the
+clock-to-output arcs only. The views' port timing agrees with the sign-off run within 25 ps, and
+the difference is on the main clock's ports. Its pin net runs about 650 um unbuffered to the root
+buffer of the tree, and a view times that net from a ramp at the pin, while the sign-off run drives
+it from the port's driving cell. The ``cfg_clk`` ports, which have a buffer at the pin, agree
+within 3 ps.
 
 The kit ships nominal extraction rules only, so the slow and fast parasitics scale its nominal
 capacitance by +12% and -12%, as the sign-off command does. The density rules were not run,
@@ -159,13 +184,13 @@ flip-flops behind a lockup latch, so shift it with both clocks running. Hold ``t
 Before tape-out
 ---------------
 
-Two functional items are open, and both need the standard's text (ARIB STD-B31):
+Two functional items are open, and both need the printed standard (ARIB STD-B31):
 
-- The Mode 3 carrier randomization table is a placeholder permutation. Replace it in
-  ``model/carrier_table.py``, generate ``rtl/carrier_position.sv`` and the test vectors again,
-  and rerun the flow and the sign-off.
+- The Mode 3 carrier randomization table of release 1.1 was typed in from an open-source receiver
+  and has not been compared with the standard's printed table.
 - The delay adjustments behind the frame-start rules (time, byte and bit interleaving) are
   derived in :doc:`isdbt_functions`, not taken from the standard's tables. Check them against the
   standard, and change the transmitter model, the frame flag and the vectors where they differ.
 
-Either change alters the RTL, so the block must be signed off again after it.
+Either change alters the RTL, so the block must be signed off again after it, as an ECO of its
+own or a new release.

@@ -228,6 +228,16 @@ the runs that decided something follow the table.
      - 0
      - 30,853
      - 54.85%
+   * - release-3
+     - b8a7bf3
+     - whole sign-off of both layouts with the release bars from a clean checkout, SIGNOFF PASS for each, and release 1.1's hand-off set
+     - +0.425
+     - 0.000
+     - +0.113
+     - 0
+     - 0
+     - 30,853
+     - 54.85%
 
 Records
 -------
@@ -249,3 +259,4 @@ Records
    release-2
    eco1-1
    eco1-2
+   release-3
