@@ -259,4 +259,5 @@ Records
    release-2
    eco1-1
    eco1-2
+   views-1
    release-3
