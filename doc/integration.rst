@@ -55,11 +55,12 @@ and parasitics are those of the sign-off run, so ``make views`` alone also needs
 
 The timing views give the clock-to-output arcs at their nominal delay and the setup and hold
 arcs with the block's 5% derates already in them, so apply the chip's own derates to the
-clock-to-output arcs only. The views' port timing agrees with the sign-off run within 25 ps, and
-the difference is on the main clock's ports. Its pin net runs about 650 um unbuffered to the root
-buffer of the tree, and a view times that net from a ramp at the pin, while the sign-off run drives
-it from the port's driving cell. The ``cfg_clk`` ports, which have a buffer at the pin, agree
-within 3 ps.
+clock-to-output arcs only. Where a view gives a port more slack than the sign-off run, it gives
+at most 22 ps more at the slow corner and 13 ps at the fast one. Where it gives less, the
+difference reaches 39 ps on three inputs, which is on the safe side. The difference is on the
+main clock's ports, whose pin net runs about 650 um unbuffered to the root buffer of the tree. A
+view times that net from a ramp at the pin, while the sign-off run drives it from the port's
+driving cell. The ``cfg_clk`` ports, which have a buffer at the pin, agree within 3 ps.
 
 The kit ships nominal extraction rules only, so the slow and fast parasitics scale its nominal
 capacitance by +12% and -12%, as the sign-off command does. The density rules were not run,
