@@ -21,4 +21,19 @@ $(addprefix shift-hold-,$(SHIFT_HOLD_CORNERS)): shift-hold-%:
 	  SHIFT_HOLD_REPORT=$(SHIFT_HOLD_DIR)/shift_hold_$*.rpt $(SHIFT_HOLD_RUN) flow/shift_hold.tcl > $(SHIFT_HOLD_DIR)/shift_hold_$*.log 2>&1 \
 	  || { grep -h "^shift hold $*:" $(SHIFT_HOLD_DIR)/shift_hold_$*.log || tail -20 $(SHIFT_HOLD_DIR)/shift_hold_$*.log; \
 	       rm -f $(SHIFT_HOLD_DIR)/shift_hold_$*.rpt; exit 1; }
-	@grep -h "^shift hold $*: [0-9]" $(SHIFT_HOLD_DIR)/shift_hold_$*.log
+	@grep -h "^shift hold $*: .* slack" $(SHIFT_HOLD_DIR)/shift_hold_$*.log
+
+# Recovery, removal and the clock entry's slews at each corner, in the functional mode, the same way
+RESET_TIMING_DIR ?= build/reset_timing
+.PHONY: reset-timing $(addprefix reset-timing-,$(SHIFT_HOLD_CORNERS))
+
+reset-timing: $(addprefix reset-timing-,$(SHIFT_HOLD_CORNERS))
+
+$(addprefix reset-timing-,$(SHIFT_HOLD_CORNERS)): reset-timing-%:
+	@mkdir -p $(RESET_TIMING_DIR)
+	@echo "reset timing $*: timing $(SHIFT_HOLD_NETLIST) with $(SIGNOFF_DIR)/parasitics/$(VIEW_CORNER_$*).spef"
+	@RESET_TIMING_CORNER=$* RESET_TIMING_NETLIST=$(SHIFT_HOLD_NETLIST) RESET_TIMING_SPEF=$(SIGNOFF_DIR)/parasitics/$(VIEW_CORNER_$*).spef \
+	  RESET_TIMING_REPORT=$(RESET_TIMING_DIR)/reset_timing_$*.rpt $(SHIFT_HOLD_RUN) flow/reset_timing.tcl > $(RESET_TIMING_DIR)/reset_timing_$*.log 2>&1 \
+	  || { grep -h "^reset timing $*:" $(RESET_TIMING_DIR)/reset_timing_$*.log || tail -20 $(RESET_TIMING_DIR)/reset_timing_$*.log; \
+	       rm -f $(RESET_TIMING_DIR)/reset_timing_$*.rpt; exit 1; }
+	@grep -h -e "^reset timing $*: .* slack" -e "^reset timing $*: slew" $(RESET_TIMING_DIR)/reset_timing_$*.log
