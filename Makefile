@@ -102,10 +102,10 @@ $(FLOW_DIR)/final/$(DESIGN_NAME).gds: $(FLOW_DIR)/final/gds.sha
 
 # Hand-off views: GDS, abstract, timing views and parasitics per corner, netlist, constraints per mode.
 # The parasitics and timing views come from the sign-off run that judged the layout, with its Liberty.
-# The views are release 1.1's, from the layout after ECO 1 and that layout's sign-off run.
+# The views are release 1.2's, from the layout after ECO 2 and that layout's sign-off run.
 SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)
-VIEW_STAGE ?= eco1_final
-VIEW_SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)-eco1
+VIEW_STAGE ?= eco2_final
+VIEW_SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)-eco2
 VIEWS_DIR ?= build/views
 export VIEWS_DIR
 VIEW_CORNERS = slow typ fast
@@ -184,3 +184,4 @@ include shift_hold.mk
 include handoff.mk
 include formal.mk
 include eco.mk
+include eco2.mk

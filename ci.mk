@@ -1,11 +1,11 @@
 # Continuous integration
 
 CI_DIR ?= build/ci
-CI_STEPS = ci-model ci-vectors ci-function ci-units ci-eco1 ci-flow equivalence
+CI_STEPS = ci-model ci-vectors ci-function ci-units ci-eco1 ci-eco2 ci-flow equivalence
 
 include tools/equivalence.mk
 
-.PHONY: ci ci-model ci-vectors ci-function ci-units ci-eco1 netlist
+.PHONY: ci ci-model ci-vectors ci-function ci-units ci-eco1 ci-eco2 netlist
 
 # Run every step in order and stop at the first that fails
 ci:
@@ -53,6 +53,10 @@ ci-function:
 ci-eco1: eco1-source
 	@$(MAKE) --no-print-directory -C $(ECO1_SRC) unit-freq_deint
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/eco1
+
+# ECO 2 changes only buffers of the layout, so its design and bench are ECO 1's; CI compares its limits
+ci-eco2:
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(THREADS) --only lock --out $(CI_DIR)/eco2
 
 # Unit testbenches, each with its own files, which are listed once in the build
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

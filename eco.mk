@@ -5,7 +5,7 @@ ECO1_SRC = $(ECO1_DIR)/src
 ECO1_PATCH = eco/carrier_table.patch
 ECO1_DESIGN = $(ECO1_DIR)/design.json
 ECO1_TREE = rtl tb tests model constraints flow tools signoff design.json Makefile ci.mk signoff.mk handoff.mk formal.mk \
-            shift_hold.mk eco.mk
+            shift_hold.mk eco.mk eco2.mk
 # The copy is made again when the sources, the vectors' generator or the unit benches' rules change
 ECO1_STAMPED = rtl tb tests model design.json Makefile ci.mk flow/config.mk tools/tools.mk
 ECO1_RTL_FILES = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
@@ -127,8 +127,8 @@ eco1-signoff: check-tools eco1
 	@echo "eco1: running the sign-off command into $(ECO1_SIGNOFF_DIR)"
 	@$(SIGNOFF) run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_DIR); status=$$?; \
 	  $(MAKE) --no-print-directory eco1-own-checks || status=1; \
-	  $(MAKE) --no-print-directory shift-hold LAYOUT_DIR=$(ECO1_LAYOUT) SIGNOFF_DIR=$(ECO1_SIGNOFF_DIR) \
-	    SHIFT_HOLD_DIR=$(ECO1_DIR)/shift_hold || status=1; exit $$status
+	  $(MAKE) --no-print-directory shift-hold reset-timing LAYOUT_DIR=$(ECO1_LAYOUT) SIGNOFF_DIR=$(ECO1_SIGNOFF_DIR) \
+	    SHIFT_HOLD_DIR=$(ECO1_DIR)/shift_hold RESET_TIMING_DIR=$(ECO1_DIR)/reset_timing || status=1; exit $$status
 
 # An own check that fails is open, not failed, while signoff/pending lists it under its name
 eco1-own-checks:

@@ -3,11 +3,11 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_FILES = $(notdir $(VIEW_FILES))
 
-# Port timing of the views may differ from the run's by 25 ps. The main clock's pin net runs about 650 um
-# unbuffered to its root buffer. A view times that net from a ramp at the pin, while the run drives the
-# extracted net from the port's driving cell, so the main clock's ports differ by up to 23 ps (slow) and
-# 14 ps (fast). Those of cfg_clk, which is buffered at its pin, differ by 3 ps at most.
-HANDOFF_TOLERANCE ?= 0.025
+# Port timing of the views may differ from the run's by 10 ps. With the clock and the long input nets
+# buffered at their pins, inputs where the view gives more slack agree within 3 ps. Outputs differ by up
+# to 9.2 ps at the slow corner (5.0 typical, 3.5 fast): a view's delay tables keep output loads of 2.3 and
+# 39 fF, and the run's 12 fF load lies between them.
+HANDOFF_TOLERANCE ?= 0.010
 
 # Port drivers are timed with the platform's cell views, which sign-off reads. {corner} stands for the run's corner.
 HANDOFF_DRIVER_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_{corner}.lib

@@ -5,12 +5,13 @@ OWN_CHECKS = utilization clock_tree power_grid tm2_spacing four_state scan_shift
 
 .PHONY: signoff extra-drc own-checks $(addprefix own-,$(OWN_CHECKS))
 
-# Release 1.0's layout, then ECO 1 on it, each with its own configuration and own checks
-signoff: check-tools final eco1
+# Release 1.0's layout, then ECO 1 on it and ECO 2 on that, each with its own configuration and own checks
+signoff: check-tools final eco1 eco2
 	@echo "signoff: running the sign-off command into $(SIGNOFF_DIR)"
 	@$(SIGNOFF) run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  $(MAKE) --no-print-directory eco1-signoff || status=1; exit $$status
+	  $(MAKE) --no-print-directory eco1-signoff || status=1; \
+	  $(MAKE) --no-print-directory eco2-signoff || status=1; exit $$status
 
 # The kit's extra DRC rules, on a copy of the final layout so that the flow can go on meanwhile.
 # They take over an hour on one core.

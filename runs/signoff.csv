@@ -35,3 +35,21 @@ wellfleet_fec-eco1,setup_slack_ns,0.424919
 wellfleet_fec-eco1,synth_cells,21107
 wellfleet_fec-eco1,timed_endpoints,27600
 wellfleet_fec-eco1,wire_length_um,2.48167e+06
+wellfleet_fec-eco2,bench_acs_units,32
+wellfleet_fec-eco2,bench_cycles_per_bit,4
+wellfleet_fec-eco2,bench_peak_from_ns,4.27612e+06
+wellfleet_fec-eco2,bench_peak_to_ns,4.28049e+06
+wellfleet_fec-eco2,cell_area_um2,611338
+wellfleet_fec-eco2,core_area_um2,9.86487e+06
+wellfleet_fec-eco2,decode_rate_ratio,1
+wellfleet_fec-eco2,die_area_um2,1.02864e+07
+wellfleet_fec-eco2,excepted_endpoints,220
+wellfleet_fec-eco2,exceptions,9
+wellfleet_fec-eco2,hold_slack_ns,0.11147
+wellfleet_fec-eco2,max_delays_ns,11.43
+wellfleet_fec-eco2,period_ns,11.43
+wellfleet_fec-eco2,power_mw,27.0905
+wellfleet_fec-eco2,setup_slack_ns,0.432324
+wellfleet_fec-eco2,synth_cells,21107
+wellfleet_fec-eco2,timed_endpoints,27600
+wellfleet_fec-eco2,wire_length_um,2.50233e+06
