@@ -54,9 +54,11 @@ ci-eco1: eco1-source
 	@$(MAKE) --no-print-directory -C $(ECO1_SRC) unit-freq_deint
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/eco1
 
-# ECO 2 changes only buffers of the layout, so its design and bench are ECO 1's; CI compares its limits
-ci-eco2:
-	$(SIGNOFF) run $(ECO2_CONFIG) -j $(THREADS) --only lock --out $(CI_DIR)/eco2
+# ECO 2 changes only buffers of the layout, so its bench is ECO 1's. CI reads its configuration,
+# compares its limits with the lock where there is one, and checks the design file that it names.
+ci-eco2: eco1-source
+	$(SIGNOFF) validate $(ECO2_CONFIG)
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(THREADS) --only lock,design --out $(CI_DIR)/eco2
 
 # Unit testbenches, each with its own files, which are listed once in the build
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
