@@ -238,6 +238,36 @@ the runs that decided something follow the table.
      - 0
      - 30,853
      - 54.85%
+   * - eco2-1
+     - 40f40de
+     - ECO 2 on release 1.1's layout, first whole sign-off (before the input buffers, extra DRC rules included): all checks passed but the record, not yet written
+     - +0.432
+     - 0.000
+     - +0.111
+     - 0
+     - 0
+     - 30,787
+     - 54.88%
+   * - eco2-2
+     - 40f40de
+     - ECO 2's final layout signed off in release-4, with the before and after figures
+     - +0.432
+     - 0.000
+     - +0.111
+     - 0
+     - 0
+     - 30,795
+     - 54.88%
+   * - release-4
+     - 40f40de
+     - whole sign-off of the three layouts with the release bars from a clean checkout, SIGNOFF PASS for each, and release 1.2's hand-off set
+     - +0.432
+     - 0.000
+     - +0.111
+     - 0
+     - 0
+     - 30,795
+     - 54.88%
 
 Records
 -------
@@ -261,3 +291,6 @@ Records
    eco1-2
    views-1
    release-3
+   eco2-1
+   eco2-2
+   release-4
