@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, and a
 second time later, by reading it with concrete cases: ordinary operation,
-limits and mode changes, and the budgets. Each finding below has its failing
+limits and mode changes, and the budgets. R14 to R17 come from the same
+reading of the plan for release 1.2, the clock entry and the reset tree. Each finding below has its failing
 case, the fix that the plan and the design now carry, and the test or run
 that covers it.
 
@@ -120,3 +121,50 @@ that covers it.
        delay lines and every later unit, the puncturing phase and the byte
        alignment included.
      - Bench run ``reconfig``
+   * - R14
+     - The plan's reset tree gave its local buffers up to 24 reset pins each,
+       which breaks the fanout limit of 8 that the sign-off applies to every
+       net.
+     - high
+     - No buffer of the tree drives more than 8 loads at any level. A region
+       with more loads than three levels reach is split into parts with a
+       branch each, so that every reset pin is at most six buffers from the
+       synchronizer.
+     - Sign-off's electrical check on ECO 2's layout; the own reset-tree
+       check (depth, fanout, release), which fails on the fault
+       ``overloaded_reset_buffer``
+   * - R15
+     - The ``clk`` pin net feeds both ``clkbuf_0_clk`` and
+       ``macro_clock_root``. A buffer in front of the registers' root alone
+       would delay every register by about 0.1 ns and no macro, and push the
+       skew over 0.6 ns.
+     - high
+     - The entry buffer drives the whole pin net, so both roots move behind
+       it together and the macros keep their lead: skew 0.514 to 0.515 ns and
+       lead 0.282 to 0.286 ns at the slow corner.
+     - The own clock-tree check (insertion, skew and the macros' lead) on
+       ECO 2's layout, before and after, in runs/eco2-2.rst
+   * - R16
+     - The run keeps each endpoint's worst path, which for some inputs is
+       another port's, so those inputs cannot agree with a view within 5 ps
+       however the clock pin is driven.
+     - medium
+     - The clock and the eight inputs with long pin nets have a buffer at
+       the pin, so inputs where a view gives more slack agree within 2.8 ps.
+       Inputs where it gives less are reported apart with that reason.
+       Outputs agree within 9.2 ps at the slow corner, against 5 ps, and stay
+       open, since the views' delay tables interpolate between output loads
+       of 2.3 and 39 fF.
+     - The hand-off read-back on release 1.2's views (release-4, tolerance
+       10 ps); runs/eco2-2.rst
+   * - R17
+     - ``cfg_clk`` is padded to the main clock's mean latency because the
+       tester drives both clocks in phase in scan shift. Delay added to
+       ``clk`` alone moves every shift-mode hold path between the clocks by
+       as much.
+     - low
+     - A buffer in front of ``cfg_clk_driver``, chosen for the delay that
+       the entry buffer adds to ``clk``, keeps the balance. Every crossing's
+       shift-mode hold moved by 14 ps or less.
+     - ``make shift-hold`` on ECO 2's sign-off run, which names the paths
+       between the clocks at both corners

@@ -4,31 +4,35 @@ Integration notes
 Wellfleet-FEC is delivered as a hard block, ``wellfleet_fec``, with its own supply taps, clock
 entry and scan chains. This note gives what the chip level must provide and what the views give
 you. The ports and registers are specified in :doc:`interface`, and the figures below come from
-the release run of release 1.1, release-3, on commit b8a7bf3.
+the release run of release 1.2, release-4, on commit 40f40de.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is release 1.0 with one functional ECO: the frequency deinterleaver's lookup now holds
-the standard's Mode 3 carrier randomization table in place of the placeholder permutation (see
-:doc:`isdbt_functions`). The ECO replaced the fan-in cone of the deinterleaver's position register
-in release 1.0's routed layout and left every other cell in place, so for chip integration these
-are unchanged from release 1.0:
+Release 1.2 is release 1.1 with a layout ECO that changes buffers only. The RTL, the function and
+the testbench are release 1.1's, and so are the outline, the pins and their order on each edge,
+the supply grid and the tap positions, and the scan chains and their order. What changes for chip
+integration:
 
-- the outline, the pins and their order on each edge, and the abstract's obstructions,
-- the clock tree, its cells, places and sinks, and so the clock arrivals below,
-- the supply grid on TopMetal1 and TopMetal2 and the tap positions,
-- the scan chains and their order.
+- The ``clk`` pin drives one buffer beside it, which drives both roots of the tree. The pin's load
+  falls from 89.7 fF to 19.6 fF, and every sink of ``clk`` is about 0.07 ns later at the slow
+  corner (0.04 ns at the fast one). ``cfg_clk`` is later by the same amount, so the clock
+  arrivals below and the port budgets that count from them move together.
+- ``cell_valid``, ``pkt_ready`` and ``scan_in[1]``, ``[3]`` to ``[7]`` have a buffer at the pin. Their
+  pin capacitance falls to between 10 and 23 fF (``scan_in[3]`` was 218 fF).
+- The ``clk`` domain's reset is released within 2.3 ns of the synchronizer's clock edge at the
+  slow corner.
 
-The netlist, the GDS and the parasitics change. Swap the views of release 1.0 for those of
-release 1.1 as a set.
+The netlist, the GDS, the parasitics and the timing views change. Swap the views of release 1.1
+for those of release 1.2 as a set. Release 1.1 was release 1.0 with the standard's Mode 3 carrier
+randomization table in the frequency deinterleaver's lookup (see :doc:`isdbt_functions`).
 
 Views
 -----
 
 From a clean checkout, ``make signoff`` builds release 1.0's layout from synthesis to GDS, applies
-ECO 1 to it, and signs off both layouts, and ``make handoff`` then writes release 1.1's hand-off
-set into ``build/handoff/`` from the ECO's sign-off run and reads the views back. The timing views
+ECO 1 and ECO 2 to it, and signs off the three layouts, and ``make handoff`` then writes release
+1.2's hand-off set into ``build/handoff/`` from ECO 2's sign-off run and reads the views back. The timing views
 and parasitics are those of the sign-off run, so ``make views`` alone also needs it.
 
 .. list-table::
@@ -55,12 +59,13 @@ and parasitics are those of the sign-off run, so ``make views`` alone also needs
 
 The timing views give the clock-to-output arcs at their nominal delay and the setup and hold
 arcs with the block's 5% derates already in them, so apply the chip's own derates to the
-clock-to-output arcs only. Where a view gives a port more slack than the sign-off run, it gives
-at most 22 ps more at the slow corner and 13 ps at the fast one. Where it gives less, the
-difference reaches 39 ps on three inputs, which is on the safe side. The difference is on the
-main clock's ports, whose pin net runs about 650 um unbuffered to the root buffer of the tree. A
-view times that net from a ramp at the pin, while the sign-off run drives it from the port's
-driving cell. The ``cfg_clk`` ports, which have a buffer at the pin, agree within 3 ps.
+clock-to-output arcs only. Where a view gives an input more slack than the sign-off run, it
+gives at most 2.8 ps more. On outputs the views agree within 9.2 ps at the slow corner, 5.0 ps at
+the typical and 3.5 ps at the fast one. A view's delay tables keep output loads of 2.3 and 39 fF,
+and the run's 12 fF load lies between them, where interpolating alone is 6.7 ps off on
+``scan_out[5]``. Where a view gives an input less slack, the difference reaches 27 ps on
+``cell_valid``'s hold at the slow corner against that port's own worst path, which is on the safe
+side.
 
 The kit ships nominal extraction rules only, so the slow and fast parasitics scale its nominal
 capacitance by +12% and -12%, as the sign-off command does. The density rules were not run,
@@ -70,7 +75,8 @@ Clock
 -----
 
 ``clk`` enters at the southwest corner and ``cfg_clk`` beside it on the south edge. Drive both
-from the divider beside the tuner interface. Balance the equalizer block's tree against the mean
+from the divider beside the tuner interface. The ``clk`` pin drives one ``sg13g2_buf_16`` beside it
+and presents 19.6 fF at the slow corner. Balance the equalizer block's tree against the mean
 register arrival below, since the port budgets count from it.
 
 .. list-table::
@@ -81,20 +87,20 @@ register arrival below, since the port budgets count from it.
      - Typical corner
      - Fast corner
    * - ``clk``, mean register arrival
-     - 1.89 ns
-     - 1.23 ns
-     - 0.86 ns
+     - 1.96 ns
+     - 1.28 ns
+     - 0.90 ns
    * - ``clk``, latest sink (insertion delay)
-     - 2.19 ns
-     - 1.44 ns
-     - 1.02 ns
+     - 2.25 ns
+     - 1.49 ns
+     - 1.06 ns
    * - ``cfg_clk``, mean register arrival
-     - 1.78 ns
-     - 1.12 ns
-     - 0.77 ns
+     - 1.85 ns
+     - 1.16 ns
+     - 0.80 ns
 
-The 14 SRAM clock pins are fed from a branch of their own, 0.28 ns ahead of the register leaves
-at the slow corner. Skew over every sink, SRAM clock pins included, is 0.51 ns at the slow corner
+The 14 SRAM clock pins are fed from a branch of their own, 0.29 ns ahead of the register leaves
+at the slow corner. Skew over every sink, SRAM clock pins included, is 0.52 ns at the slow corner
 and 0.24 ns at the fast one.
 
 Port budgets
@@ -140,7 +146,7 @@ Supply
 
 Each rail enters at five TopMetal2 taps on the north edge, 20 um wide, at y = 2705.26 um.
 Connect all ten to the chip's core supply. The currents are those of the sustained workload's
-peak burst (27.06 mW), from :doc:`power_grid`.
+peak burst (27.09 mW), from release-4's grid check.
 
 .. list-table::
    :header-rows: 1
@@ -151,12 +157,12 @@ peak burst (27.06 mW), from :doc:`power_grid`.
      - At 1.25 times peak (mA)
    * - ``VDD``
      - 189.77, 948.84, 1707.91, 2466.985, 3226.055
-     - 3.43, 2.21, 3.01, 4.62, 9.27
-     - 4.29, 2.76, 3.77, 5.78, 11.59
+     - 3.44, 2.21, 3.02, 4.63, 9.28
+     - 4.30, 2.76, 3.77, 5.79, 11.60
    * - ``VSS``
      - 650.16, 1370.16, 2090.16, 2810.16, 3530.16
-     - 3.26, 3.00, 3.15, 6.45, 6.69
-     - 4.08, 3.75, 3.93, 8.06, 8.36
+     - 3.27, 3.00, 3.15, 6.46, 6.70
+     - 4.09, 3.75, 3.94, 8.08, 8.37
 
 The block's own static drop at 1.25 times peak is 0.95% on VDD and 1.01% on VSS, of the 2% that
 the specification gives. The drops of the block and of the chip's path to the taps add, so the
@@ -167,7 +173,9 @@ Reset and configuration
 
 After power-up, hold ``rst_n`` and ``cfg_rst_n`` low together for at least 200 ns (four
 ``cfg_clk`` periods) with both clocks running. Each reset asserts asynchronously and is released
-through a synchronizer in each domain that it clears. Then write ``CONFIG`` with the modulation,
+through a synchronizer in each domain that it clears, and in the ``clk`` domain the release
+reaches every reset pin within 2.3 ns of the synchronizer's clock edge at the slow corner. Then
+write ``CONFIG`` with the modulation,
 code rate and interleave length of the received layer, and start sending symbols. ``rst_n``
 clears ``CONFIG``, so write it again after every ``rst_n``. At I = 4 the delay lines take about
 0.3 M cycles to fill before the first packet leaves. What each reset does alone is specified in

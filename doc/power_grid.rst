@@ -67,7 +67,9 @@ Results
 The figures are from the release run of release 1.1, release-3 (commit b8a7bf3): the sign-off
 command's power and static drop on the ECO's layout, and the project's grid-current check on that
 run's results. Release 1.0's run, release-2, gave the same figures to the rounding below, since
-the ECO changed 1,181 cells in one corner of the die and none of the grid. The static drop is linear in
+the ECO changed 1,181 cells in one corner of the die and none of the grid. Release 1.2's run,
+release-4, moved the peak power to 27.09 mW, the worst drops by 0.001 points and no tap current by
+more than 0.01 mA, since ECO 2 changed buffers only. The static drop is linear in
 the currents, so the figures at 1.25 times are the peak figures times 1.25.
 
 .. list-table:: Static drop

@@ -437,6 +437,81 @@ leaves, about 0.3 ns ahead, which adds slack to every macro read and hold
 margin to every macro input (the 2048x64's address hold is 0.85 ns at the slow
 corner). This offset counts inside the 0.6 ns skew budget.
 
+The ``clk`` pin drives a single ``sg13g2_buf_16``, ``clk_entry_buffer``, in the second row beside the
+pin, and that buffer drives the whole net to the registers' root ``clkbuf_0_clk`` and the macros'
+branch head ``macro_clock_root``, about 650 um away. Both roots therefore see the same added delay,
+and the macros keep their lead. The buffer was sized on the extracted net: ``sg13g2_buf_8`` would
+give the 0.103 ns slew that the port's own driver gave, and ``sg13g2_buf_16`` gives 0.063 ns. It
+adds about 0.07 ns to every sink at the slow corner and 0.04 ns at the fast corner. An
+``sg13g2_buf_2`` in front of ``cfg_clk_driver`` adds the same delay to ``cfg_clk``, so that the two
+clocks stay balanced for scan shift. With the entry buffer, insertion delay is 2.254 ns and skew
+0.515 ns at the slow corner, with the macros 0.286 ns ahead of the register leaves.
+
+The timed inputs whose pin nets carried more than 30 fF (``cell_valid``, ``pkt_ready`` and
+``scan_in[1]``, ``[3]`` to ``[7]``) also have an ``sg13g2_buf_8`` at the pin. A timing view lumps a
+pin net into the pin's capacitance, which an outside driver then sees without the wire's
+resistance, so the view's input delay would run up to 35 ps late.
+
+Reset tree
+----------
+
+``u_clk_reset_sync`` releases the ``clk`` domain's 2,011 reset pins through a planned buffer tree. A
+trunk buffer stands beside the synchronizer's bypass multiplexer. The loads are sorted by the
+floorplan's regions, and a region with more loads than three levels of fanout 8 reach is split in
+two, which gives eight branches. Each branch starts with a feed buffer beside the trunk, which
+keeps the trunk's own net short, and runs on Metal4 and Metal5 at twice the width and spacing to a
+branch buffer at the centre of its loads. A run longer than 1,300 um has one repeater. Below the
+branch, local buffers of at most 8 loads reach the pins. Nets with a pin in the spine or in the
+channel between columns 2 and 3 stay on Metal2 and Metal3, so that the read buses keep their
+Metal4 and Metal5 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Reset pins
+     - Run from the trunk (um)
+     - Repeaters
+     - Buffers deep
+   * - West band
+     - 46
+     - 1,276
+     - 0
+     - 4
+   * - South band
+     - 187
+     - 621
+     - 0
+     - 5
+   * - Spine, first row, two branches
+     - 369 and 368
+     - 1,086 and 1,488
+     - 0 and 1
+     - 5 and 6
+   * - Spine, second row
+     - 97
+     - 1,849
+     - 1
+     - 6
+   * - Channel between columns 2 and 3
+     - 76
+     - 2,260
+     - 1
+     - 6
+   * - East band, two branches
+     - 434 and 434
+     - 3,583 and 4,045
+     - 1 and 1
+     - 6 and 6
+
+The tree has 311 buffers: the trunk, 8 feeds, 5 repeaters and 8 branches of ``sg13g2_buf_16``, 33
+local ``sg13g2_buf_8`` and 256 leaf ``sg13g2_buf_4``. No buffer drives more than 8 loads and no pin
+is more than six buffers from the synchronizer. The release arrives 2.29 ns after the
+synchronizer's clock edge at the slow corner, at most, against a bound of 3.0 ns (release-4). Recovery slack is
+8.40 ns at the slow corner, and removal slack on the tree is 0.46 ns at the fast corner. The shift
+mode holds ``rst_n`` inactive, so it has no recovery or removal check. The ``cfg_clk`` domain's reset
+and the ``rst_n`` branch to ``u_ack_reset_sync`` are short and were left as routed.
+
 Power grid
 ----------
 
@@ -487,3 +562,35 @@ The ECO's sign-off configuration (``signoff/wellfleet_fec_eco1.toml``) compares 
 release 1.0's final layout and holds the ports, pins, pin order, outline, clock tree, placement
 (less the removed cells, which it lists) and the TopMetal1 and TopMetal2 grid unchanged. Its own
 targets are that no unchanged cell moves, and bounds on the cells added and the nets routed again.
+
+ECO 1's cone was collected by register name back to registers, clock gates, macros and ports, so it
+also took the position register's enable logic (``read_issue`` and ``position_take``, back to
+``cell_valid`` and ``cell_first``), and 883 cells replaced 289. The table changes only the lookup's
+9-in, 9-out logic. A narrower cone ends at the carrier index register ``u_freq_deint.carrier[8:0]``
+and at the data input of the position register's load multiplexer, and leaves the enable
+``position_take`` as it is. A later change of the table should start from that boundary.
+
+ECO 2 (release 1.2) buffers the clock entry and rebuilds the ``clk`` domain's reset tree on release
+1.1's final layout. The RTL, the testbench and the function are release 1.1's. Its steps, all
+timed with the sign-off's cell Liberty, are:
+
+#. Size the clock entry buffer on the extracted pin net, place it beside the ``clk`` pin ahead of
+   both roots, and put the cell that adds the same delay at the slow corner in front of
+   ``cfg_clk_driver``. Give each timed input whose pin net carries more than 30 fF a buffer at
+   its pin.
+#. Trace every buffer and inverter between ``u_clk_reset_sync``'s bypass multiplexer and the reset
+   pins, list them and remove them, and build the tree described under Reset tree. Place the new
+   cells in free sites near where they were put, with every other cell locked.
+#. Route the changed nets: those with a pin in the spine or the channel on Metal2 and Metal3, the
+   long runs on Metal4 and Metal5 at twice the width and spacing.
+#. Repair on the extracted wires with every old cell held, and without the router's noise cures,
+   which would cut the long runs into pieces deeper than the tree may be. On the final layout the
+   repair changed nothing.
+#. Write the final database, netlist, parasitics and GDS, and check that no net of the ECO uses
+   Metal4 or Metal5 in the spine or the channel.
+
+``signoff/wellfleet_fec_eco2.toml`` compares the result with release 1.1's final layout and holds
+the ports, logic, pins, pin order, outline, placement (less the 379 removed buffers) and the
+TopMetal1 and TopMetal2 grid unchanged. The clock tree is not held, since the entry buffers join it
+ahead of its roots. No unchanged cell may move, at most 328 cells may be added and at most 970 nets
+routed again.

@@ -144,6 +144,19 @@ verified as the release is:
 - The patched bench also judges the packets of the sustained run. Release 1.0's sustained run
   measured the rate and the peak-power window only, and passed with every packet errored.
 
+ECO 2
+-----
+
+Release 1.2 changes buffers of the layout only, so its RTL, vectors and bench are release 1.1's.
+ECO 2's sign-off configuration, ``signoff/wellfleet_fec_eco2.toml``, holds the logic of release
+1.1's layout unchanged (only buffers may differ), runs the bench, coverage and mutants on the same
+patched RTL, compares the final netlist with it, and plants five faults in its own checks. The own
+reset-tree check (``signoff/checks/reset_tree.tcl``) traces the ``clk`` domain's reset from the
+synchronizer's bypass multiplexer through every buffer and inverter, and fails on a depth over 6,
+a fanout over 8 or a release later than 3.0 ns after the synchronizer's clock edge. It failed on
+release 1.1's layout (33 deep, 8.035 ns) and on the fault that puts two leaf buffers' loads on
+one (16 loads).
+
 Equivalence
 -----------
 
