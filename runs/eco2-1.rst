@@ -53,8 +53,8 @@ mean register arrival at the slow corner and 0.034 ns at the fast one. The cell 
      - 0.192
      - 0.079
 
-On the signed-off layout the mean register arrival of ``clk`` grew by 0.071 ns at the slow corner
-and that of ``cfg_clk`` by 0.072 ns (runs/eco2-2.rst).
+On the signed-off layout the sign-off's mean register arrival grew by 0.067 ns on ``clk`` and
+0.070 ns on ``cfg_clk`` at the slow corner (runs/eco2-2.rst).
 
 The reset chain
 ---------------
