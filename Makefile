@@ -102,48 +102,88 @@ $(FLOW_DIR)/final/$(DESIGN_NAME).gds: $(FLOW_DIR)/final/gds.sha
 
 # Hand-off views: GDS, abstract, timing views and parasitics per corner, netlist, constraints per mode.
 # The parasitics and timing views come from the sign-off run that judged the layout, with its Liberty.
-# The views are release 1.2's, from the layout after ECO 2 and that layout's sign-off run.
+# Each set of views is one layout with its sign-off run, in a folder of its own under VIEWS_DIR.
 SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)
-VIEW_STAGE ?= eco2_final
-VIEW_SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)-eco2
 VIEWS_DIR ?= build/views
-export VIEWS_DIR
+VIEW_SETS ?= eco2 compact
+
+# Release 1.2, the layout after ECO 2
+VIEW_FLOW_eco2 = $(FLOW_DIR)
+VIEW_STAGE_eco2 = eco2_final
+VIEW_SIGNOFF_DIR_eco2 = build/signoff/$(DESIGN_NAME)-eco2
+
+# The compact derivative, from its own flow folder
+VIEW_FLOW_compact = build/compact/flow
+VIEW_STAGE_compact = final
+VIEW_SIGNOFF_DIR_compact = build/signoff/$(DESIGN_NAME)-compact
+
 VIEW_CORNERS = slow typ fast
 VIEW_CORNER_slow = slow_1p08V_125C
 VIEW_CORNER_typ = typ_1p20V_25C
 VIEW_CORNER_fast = fast_1p32V_m40C
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v _func.sdc _shift.sdc \
-               $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
-VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_SIGNOFF_DIR)/parasitics/$(VIEW_CORNER_$(corner)).spef)
-views: $(VIEW_FILES)
+VIEW_NAMES = $(addprefix $(DESIGN_NAME),.gds .lef .v _func.sdc _shift.sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+view_dir = $(VIEWS_DIR)/$(DESIGN_NAME)-$(1)
+view_files = $(addprefix $(call view_dir,$(1))/,$(VIEW_NAMES))
+view_layout = $(VIEW_FLOW_$(1))/$(VIEW_STAGE_$(1))/$(DESIGN_NAME)
+view_spefs = $(foreach corner,$(VIEW_CORNERS),$(VIEW_SIGNOFF_DIR_$(1))/parasitics/$(VIEW_CORNER_$(corner)).spef)
 
-$(VIEWS_DIR)/inputs.sha: $(call stage_db,$(VIEW_STAGE)) FORCE
-	@for spef in $(VIEW_SPEFS); do test -f $$spef || { echo "views: $$spef is missing: run make signoff first"; exit 1; }; done
-	$(call refresh_stamp,$(FLOW_DIR)/$(VIEW_STAGE)/$(DESIGN_NAME).odb $(VIEW_SPEFS) flow/views.tcl flow/timing_model.tcl \
-	  flow/setup_corners.tcl $(SDC_FILE) $(SHIFT_SDC_FILE),$(VIEW_SETTINGS))
+.PHONY: $(addprefix views-,$(VIEW_SETS))
+views: $(addprefix views-,$(VIEW_SETS))
 
-$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FLOW_DIR)/$(VIEW_STAGE)/$(DESIGN_NAME).gds
-	@mkdir -p $(@D)
-	@cp $< $@
+# Rules for the views of one set
+define view_set
+views-$(1): $(call view_files,$(1))
 
-$(VIEWS_DIR)/$(DESIGN_NAME).v: $(VIEWS_DIR)/inputs.sha
-	@cp $(FLOW_DIR)/$(VIEW_STAGE)/$(DESIGN_NAME).v $@
+$(call view_dir,$(1))/inputs.sha: $(call view_layout,$(1)).odb FORCE
+	@for spef in $(call view_spefs,$(1)); do test -f $$$$spef || { echo "views: $$$$spef is missing: run make signoff first"; exit 1; }; done
+	$$(call refresh_stamp,$(call view_layout,$(1)).odb $(call view_spefs,$(1)) flow/views.tcl flow/timing_model.tcl \
+	  flow/view_tables.tcl flow/setup_corners.tcl $$(SDC_FILE) $$(SHIFT_SDC_FILE),$$(VIEW_SETTINGS))
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEWS_DIR)/inputs.sha
-	@cp $(VIEW_SIGNOFF_DIR)/parasitics/$(VIEW_CORNER_$*).spef $@
+$(call view_dir,$(1))/$(DESIGN_NAME).gds: $(call view_layout,$(1)).gds
+	@mkdir -p $$(@D)
+	@cp $$< $$@
 
-$(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc &: $(VIEWS_DIR)/inputs.sha
-	@FLOW_INPUT=$(VIEW_STAGE) $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 || { tail -20 $(VIEWS_DIR)/views.log; exit 1; }
-	@grep -h "^views:" $(VIEWS_DIR)/views.log
+$(call view_dir,$(1))/$(DESIGN_NAME).v: $(call view_dir,$(1))/inputs.sha
+	@cp $(call view_layout,$(1)).v $$@
 
-# The timing views are written one corner a session, from constraints without the ports' driving cells
-$(VIEWS_DIR)/func_undriven.sdc: $(VIEWS_DIR)/inputs.sha
-	@grep -v "^set_driving_cell" $(SDC_FILE) > $@
+$(call view_dir,$(1))/$(DESIGN_NAME)_%.spef: $(call view_dir,$(1))/inputs.sha
+	@cp $(VIEW_SIGNOFF_DIR_$(1))/parasitics/$$(VIEW_CORNER_$$*).spef $$@
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/inputs.sha $(VIEWS_DIR)/func_undriven.sdc
-	@FLOW_INPUT=$(VIEW_STAGE) VIEW_CORNER=$* VIEW_SPEF=$(VIEW_SIGNOFF_DIR)/parasitics/$(VIEW_CORNER_$*).spef $(LAYOUT_RUN) flow/timing_model.tcl \
-	  > $(VIEWS_DIR)/timing_model_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_model_$*.log; exit 1; }
-	@grep -h "^views:" $(VIEWS_DIR)/timing_model_$*.log
+$(addprefix $(call view_dir,$(1))/$(DESIGN_NAME),.lef _func.sdc _shift.sdc) &: $(call view_dir,$(1))/inputs.sha
+	@VIEWS_DIR=$(call view_dir,$(1)) FLOW_DIR=$(VIEW_FLOW_$(1)) FLOW_INPUT=$(VIEW_STAGE_$(1)) $$(LAYOUT_RUN) flow/views.tcl \
+	  > $(call view_dir,$(1))/views.log 2>&1 || { tail -20 $(call view_dir,$(1))/views.log; exit 1; }
+	@grep -h "^views:" $(call view_dir,$(1))/views.log
+
+# The timing views are written one corner a session, from constraints without the ports' driving cells.
+# The writer's model stays beside each view as DESIGN_CORNER_model.lib.
+$(call view_dir,$(1))/func_undriven.sdc: $(call view_dir,$(1))/inputs.sha
+	@grep -v "^set_driving_cell" $$(SDC_FILE) > $$@
+
+$(call view_dir,$(1))/$(DESIGN_NAME)_%.lib: $(call view_dir,$(1))/inputs.sha $(call view_dir,$(1))/func_undriven.sdc
+	@VIEWS_DIR=$(call view_dir,$(1)) FLOW_DIR=$(VIEW_FLOW_$(1)) FLOW_INPUT=$(VIEW_STAGE_$(1)) VIEW_CORNER=$$* \
+	  VIEW_SPEF=$(VIEW_SIGNOFF_DIR_$(1))/parasitics/$$(VIEW_CORNER_$$*).spef $$(LAYOUT_RUN) flow/timing_model.tcl \
+	  > $(call view_dir,$(1))/timing_model_$$*.log 2>&1 || { tail -20 $(call view_dir,$(1))/timing_model_$$*.log; exit 1; }
+	@grep -h "^views:" $(call view_dir,$(1))/timing_model_$$*.log
+
+# Give the table step a slow model in which one output bears a name that the layout lacks. The step must
+# refuse it, naming that pin.
+.PHONY: check-view-tables-$(1)
+check-view-tables-$(1): $(call view_dir,$(1))/$(DESIGN_NAME)_slow.lib
+	@rm -rf $(call view_dir,$(1))/check
+	@mkdir -p $(call view_dir,$(1))/check
+	@cp $(call view_dir,$(1))/func_undriven.sdc $(call view_dir,$(1))/check/
+	@sed 's/pin("$$(VIEW_CHECK_PIN)")/pin("$$(VIEW_CHECK_PIN)_absent")/' $(call view_dir,$(1))/$(DESIGN_NAME)_slow_model.lib \
+	  > $(call view_dir,$(1))/check/model.lib
+	@if VIEWS_DIR=$(call view_dir,$(1))/check FLOW_DIR=$(VIEW_FLOW_$(1)) FLOW_INPUT=$(VIEW_STAGE_$(1)) VIEW_CORNER=slow \
+	  VIEW_SPEF=$(VIEW_SIGNOFF_DIR_$(1))/parasitics/$(VIEW_CORNER_slow).spef VIEW_MODEL=$(call view_dir,$(1))/check/model.lib \
+	  $$(LAYOUT_RUN) flow/timing_model.tcl > $(call view_dir,$(1))/check/timing_model.log 2>&1; then \
+	  echo "views check: FAIL, the table step took a model with $$(VIEW_CHECK_PIN)_absent"; exit 1; fi
+	@grep -F "$$(VIEW_CHECK_PIN)_absent, a pin of" $(call view_dir,$(1))/check/timing_model.log | grep -q "is no port of the layout" \
+	  || { echo "views check: FAIL, the table step stopped for another reason"; tail -5 $(call view_dir,$(1))/check/timing_model.log; exit 1; }
+	@echo "views check: the table step refused a model whose output $$(VIEW_CHECK_PIN)_absent the layout lacks"
+endef
+VIEW_CHECK_PIN ?= pkt_valid
+$(foreach set,$(VIEW_SETS),$(eval $(call view_set,$(set))))
 
 # Picture of the routed layout
 routed-picture: runs/routed.png

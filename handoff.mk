@@ -1,45 +1,55 @@
-# Hand-off set
+# Hand-off sets
 
+# Each set of views goes out with its power reports and read-back, in a folder of its own under HANDOFF_DIR
 HANDOFF_DIR ?= build/handoff
-HANDOFF_FILES = $(notdir $(VIEW_FILES))
+HANDOFF_SETS ?= $(VIEW_SETS)
+HANDOFF_CONFIG_eco2 = signoff/$(DESIGN_NAME)_eco2.toml
+HANDOFF_CONFIG_compact = signoff/$(DESIGN_NAME)_compact.toml
+handoff_dir = $(HANDOFF_DIR)/$(DESIGN_NAME)-$(1)
 
-# Port timing of the views may differ from the run's by 10 ps. With the clock and the long input nets
-# buffered at their pins, inputs where the view gives more slack agree within 3 ps. Outputs differ by up
-# to 9.2 ps at the slow corner (5.0 typical, 3.5 fast): a view's delay tables keep output loads of 2.3 and
-# 39 fF, and the run's 12 fF load lies between them.
-HANDOFF_TOLERANCE ?= 0.010
+# Port timing of the views may differ from the run's by 4 ps. On release 1.2's set, outputs agree within
+# 3.7 ps at the slow corner (3.6 typical, 2.5 fast) and inputs where the view gives more slack within 2.8 ps
+# (2.5 typical, 1.9 fast).
+HANDOFF_TOLERANCE ?= 0.004
 
 # Port drivers are timed with the platform's cell views, which sign-off reads. {corner} stands for the run's corner.
 HANDOFF_DRIVER_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_{corner}.lib
 
-.PHONY: handoff handoff-source handoff-views handoff-power handoff-readback
+.PHONY: handoff
+handoff: $(addprefix handoff-,$(HANDOFF_SETS))
 
-handoff: check-tools handoff-power handoff-readback
-	@cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_FILES) source.txt power/*.txt power/*.csv power/grid/* readback.log > manifest.txt
-	@echo "handoff: the set is in $(HANDOFF_DIR), listed with checksums in $(HANDOFF_DIR)/manifest.txt"
+# Rules for the hand-off of one set. It rests on the set's last whole sign-off run, which `make signoff`
+# writes. That run must have judged the very layout of the views, so from a clean checkout run
+# `make signoff` before `make handoff`.
+define handoff_set
+.PHONY: handoff-$(1) handoff-$(1)-source handoff-$(1)-views handoff-$(1)-power handoff-$(1)-readback
 
-# The set rests on the last whole sign-off run in VIEW_SIGNOFF_DIR, which `make signoff` writes. That run must have
-# judged the very layout of the views, so from a clean checkout run `make signoff` before `make handoff`.
-handoff-source: views
-	@test "$(abspath $(HANDOFF_DIR))" != "$(abspath $(VIEWS_DIR))" \
-	  || { echo "handoff: HANDOFF_DIR must not be VIEWS_DIR"; exit 1; }
-	@mkdir -p $(HANDOFF_DIR)
-	@rm -rf $(HANDOFF_DIR)/power $(HANDOFF_DIR)/readback
-	@rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES) source.txt power.log readback.log manifest.txt)
-	@python3 flow/handoff_run.py --run $(VIEW_SIGNOFF_DIR) --gds $(VIEWS_DIR)/$(DESIGN_NAME).gds --design $(DESIGN_NAME) \
-	  --layout-gds $(FLOW_DIR)/$(VIEW_STAGE)/$(DESIGN_NAME).gds --layout-def $(FLOW_DIR)/$(VIEW_STAGE)/$(DESIGN_NAME).def \
-	  --out $(HANDOFF_DIR)/source.txt
+handoff-$(1): check-tools handoff-$(1)-power handoff-$(1)-readback
+	@cd $(call handoff_dir,$(1)) && sha256sum $(VIEW_NAMES) source.txt power/*.txt power/*.csv power/grid/* readback.log > manifest.txt
+	@echo "handoff: the set is in $(call handoff_dir,$(1)), listed with checksums in $(call handoff_dir,$(1))/manifest.txt"
 
-handoff-views: handoff-source
-	@cp $(VIEW_FILES) $(HANDOFF_DIR)/
-	@echo "handoff: copied $(words $(VIEW_FILES)) views from $(VIEWS_DIR)"
+handoff-$(1)-source: views-$(1)
+	@test "$(abspath $(call handoff_dir,$(1)))" != "$(abspath $(call view_dir,$(1)))" \
+	  || { echo "handoff: the hand-off folder must not be the views' folder"; exit 1; }
+	@mkdir -p $(call handoff_dir,$(1))
+	@rm -rf $(call handoff_dir,$(1))/power $(call handoff_dir,$(1))/readback
+	@rm -f $(addprefix $(call handoff_dir,$(1))/,$(VIEW_NAMES) source.txt power.log readback.log manifest.txt)
+	@python3 flow/handoff_run.py --run $(VIEW_SIGNOFF_DIR_$(1)) --gds $(call view_dir,$(1))/$(DESIGN_NAME).gds --design $(DESIGN_NAME) \
+	  --layout-gds $(call view_layout,$(1)).gds --layout-def $(call view_layout,$(1)).def --out $(call handoff_dir,$(1))/source.txt
 
-handoff-power: handoff-views
-	@$(OPENROAD) -python flow/handoff_power.py --run $(VIEW_SIGNOFF_DIR) --out $(HANDOFF_DIR)/power \
-	  > $(HANDOFF_DIR)/power.log 2>&1 || { grep -h "FAIL" $(HANDOFF_DIR)/power.log; tail -5 $(HANDOFF_DIR)/power.log; exit 1; }
-	@grep -h "^handoff power:" $(HANDOFF_DIR)/power.log
+handoff-$(1)-views: handoff-$(1)-source
+	@cp $(call view_files,$(1)) $(call handoff_dir,$(1))/
+	@echo "handoff: copied $(words $(VIEW_NAMES)) views from $(call view_dir,$(1))"
 
-handoff-readback: handoff-views
-	@set -o pipefail; python3 flow/handoff_readback.py --views $(HANDOFF_DIR) --run $(VIEW_SIGNOFF_DIR) --design $(DESIGN_NAME) \
-	  --tech-lef $(TECH_LEF) --driver-libs '$(HANDOFF_DRIVER_LIBS)' --tolerance $(HANDOFF_TOLERANCE) \
-	  --openroad $(OPENROAD) --threads $(THREADS) --work $(HANDOFF_DIR)/readback | tee $(HANDOFF_DIR)/readback.log
+handoff-$(1)-power: handoff-$(1)-views
+	@$$(OPENROAD) -python flow/handoff_power.py --run $(VIEW_SIGNOFF_DIR_$(1)) --config $(HANDOFF_CONFIG_$(1)) \
+	  --out $(call handoff_dir,$(1))/power > $(call handoff_dir,$(1))/power.log 2>&1 \
+	  || { grep -h "FAIL" $(call handoff_dir,$(1))/power.log; tail -5 $(call handoff_dir,$(1))/power.log; exit 1; }
+	@grep -h "^handoff power:" $(call handoff_dir,$(1))/power.log
+
+handoff-$(1)-readback: handoff-$(1)-views
+	@set -o pipefail; python3 flow/handoff_readback.py --views $(call handoff_dir,$(1)) --run $(VIEW_SIGNOFF_DIR_$(1)) \
+	  --design $(DESIGN_NAME) --tech-lef $$(TECH_LEF) --driver-libs '$$(HANDOFF_DRIVER_LIBS)' --tolerance $$(HANDOFF_TOLERANCE) \
+	  --openroad $$(OPENROAD) --threads $$(THREADS) --work $(call handoff_dir,$(1))/readback | tee $(call handoff_dir,$(1))/readback.log
+endef
+$(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_set,$(set))))

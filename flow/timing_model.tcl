@@ -17,5 +17,16 @@ read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $views/func_undriven.sdc
 
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
-puts "views: timing view $views/${design}_$corner.lib"
+# Write the model beside the view, or take one that is given
+if {[info exists ::env(VIEW_MODEL)]} {
+  set model $::env(VIEW_MODEL)
+} else {
+  set model $views/${design}_${corner}_model.lib
+  write_timing_model -library_name ${design}_$corner $model
+}
+
+# Time the output arcs again over the port loads, since the writer keeps few loads and puts its late arcs
+# above the layout's delays
+set view $views/${design}_$corner.lib
+source flow/view_tables.tcl
+puts "views: timing view $view"
