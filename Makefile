@@ -3,6 +3,11 @@
 SHELL := /bin/bash
 
 include flow/config.mk
+# A derivative's settings, over the main block's: make VARIANT=compact reads flow/compact.mk
+VARIANT ?=
+ifneq ($(VARIANT),)
+include flow/$(VARIANT).mk
+endif
 include tools/tools.mk
 
 export FLOW_DIR ?= build/flow
@@ -12,7 +17,8 @@ SIGNOFF ?= signoff
 # Synthesis reads the design's file list
 RTL_FILES ?= $(shell jq -r '.files[]' design.json)
 export SYNTH_FILES = $(RTL_FILES)
-export SYNTH_LIBS = $(SLOW_LIB_FILES)
+SYNTH_LIB_FILES ?= $(SLOW_LIB_FILES)
+export SYNTH_LIBS = $(SYNTH_LIB_FILES)
 export SYNTH_LEFS = $(TECH_LEF) $(SC_LEF)
 export SYNTH_SDC = $(SDC_FILE)
 export SYNTH_DIR = $(FLOW_DIR)/synth
@@ -21,12 +27,12 @@ NETLIST = $(FLOW_DIR)/synth/$(DESIGN_NAME).v
 stage_db = $(FLOW_DIR)/$(1)/$(DESIGN_NAME).odb
 
 # Settings that each stage reads, by prefix
-SYNTH_SETTINGS = DESIGN_NAME ACS_UNITS SYNTH_DONT_USE SYNTH_CLOCK_GATE SLOW_LIB_FILES TECH_LEF SC_LEF TOOL_VERSIONS
+SYNTH_SETTINGS = DESIGN_NAME ACS_UNITS SYNTH_DONT_USE SYNTH_CLOCK_GATE SLOW_LIB_FILES SYNTH_LIB_FILES TECH_LEF SC_LEF TOOL_VERSIONS
 FLOORPLAN_SETTINGS = $(sort $(filter CORE_% DIE_AREA MACRO_% SINK_% IO_% CLOCK_% REGISTER_% PDN_% PLACE_SITE %_ROUTING_LAYER \
                        TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES SETRC_FILE,$(.VARIABLES))) TOOL_VERSIONS
 GPLACE_SETTINGS = PLACE_DENSITY PLACE_TIMING_DRIVEN DONT_USE_CELLS TOOL_VERSIONS
 STITCH_SETTINGS = SCAN_BAND_HEIGHT TOOL_VERSIONS
-PLACE_SETTINGS = MACRO_CLOCK_OFFSET DONT_USE_CELLS TOOL_VERSIONS
+PLACE_SETTINGS = MACRO_CLOCK_OFFSET DONT_USE_CELLS $(filter RESET_TREE_%,$(.VARIABLES)) TOOL_VERSIONS
 ROUTE_SETTINGS = ROUTE_LAYER_ADJUSTMENTS READ_PATH_LAYERS ROUTE_SETUP_MARGIN ROUTE_WNS_LIMIT ANTENNA_CELL ANTENNA_MARGIN \
                  FILL_CELLS HOLD_SLACK_MARGIN CTS_TRUNK_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_HOOKS TOOL_VERSIONS
 ECO_SETTINGS = ECO_HOLD_MARGIN ROUTE_LAYER_ADJUSTMENTS RCX_RULES FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_TRUNK_LAYERS \
@@ -34,7 +40,7 @@ ECO_SETTINGS = ECO_HOLD_MARGIN ROUTE_LAYER_ADJUSTMENTS RCX_RULES FILL_CELLS MIN_
 FINAL_SETTINGS = RCX_RULES FILL_CELLS SLOW_LIB_FILES FAST_LIB_FILES TOOL_VERSIONS
 GDS_SETTINGS = LYT_FILE GDS_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS
 VIEW_SETTINGS = VIEW_SLOW_LIB_FILES VIEW_TYP_LIB_FILES VIEW_FAST_LIB_FILES TOOL_VERSIONS
-CTS_SETTINGS = $(sort $(filter CTS_% %_HOLD_MARGIN %_SLACK_MARGIN,$(.VARIABLES))) MACRO_CLOCK_OFFSET DONT_USE_CELLS \
+CTS_SETTINGS = $(sort $(filter CTS_% PORT_% RESET_TREE_% %_HOLD_MARGIN %_SLACK_MARGIN,$(.VARIABLES))) MACRO_CLOCK_OFFSET DONT_USE_CELLS \
                SLOW_LIB_FILES FAST_LIB_FILES TOOL_VERSIONS
 
 .PHONY: all synth floorplan gplace stitch place cts route eco final gds views routed-picture picture ci-flow check-flow check-floorplan early clean-flow FORCE
@@ -59,8 +65,9 @@ define refresh_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-# Synthesis
-$(FLOW_DIR)/synth/inputs.sha: FORCE
+# Synthesis. SYNTH_SOURCE names what must exist before the RTL files are read, such as a patched copy.
+SYNTH_SOURCE ?=
+$(FLOW_DIR)/synth/inputs.sha: $(SYNTH_SOURCE) FORCE
 	$(call refresh_stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILE),$(SYNTH_SETTINGS))
 
 $(NETLIST): $(FLOW_DIR)/synth/inputs.sha
@@ -82,8 +89,8 @@ endef
 $(eval $(call layout_stage,floorplan,FLOORPLAN_SETTINGS,$(NETLIST),flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl,netlist))
 $(eval $(call layout_stage,gplace,GPLACE_SETTINGS,$(call stage_db,floorplan),,floorplan))
 $(eval $(call layout_stage,stitch,STITCH_SETTINGS,$(call stage_db,gplace),,gplace))
-$(eval $(call layout_stage,place,PLACE_SETTINGS,$(call stage_db,stitch),flow/report_paths.tcl flow/path_tables.tcl,stitch))
-$(eval $(call layout_stage,cts,CTS_SETTINGS,$(call stage_db,place),flow/setup_corners.tcl flow/reports.tcl flow/clock_branches.tcl,place))
+$(eval $(call layout_stage,place,PLACE_SETTINGS,$(call stage_db,stitch),flow/report_paths.tcl flow/path_tables.tcl flow/reset_tree.tcl,stitch))
+$(eval $(call layout_stage,cts,CTS_SETTINGS,$(call stage_db,place),flow/setup_corners.tcl flow/reports.tcl flow/clock_branches.tcl flow/pin_buffers.tcl flow/reset_tree.tcl,place))
 $(eval $(call layout_stage,route,ROUTE_SETTINGS,$(call stage_db,cts),flow/setup_corners.tcl flow/reports.tcl $(LAYOUT_HOOKS),cts))
 $(eval $(call layout_stage,eco,ECO_SETTINGS,$(call stage_db,route),flow/setup_corners.tcl flow/reports.tcl flow/extract.tcl $(LAYOUT_HOOKS),route))
 $(eval $(call layout_stage,final,FINAL_SETTINGS,$(call stage_db,eco),flow/setup_corners.tcl flow/reports.tcl flow/extract.tcl flow/path_tables.tcl,eco))
@@ -186,15 +193,17 @@ VIEW_CHECK_PIN ?= pkt_valid
 $(foreach set,$(VIEW_SETS),$(eval $(call view_set,$(set))))
 
 # Picture of the routed layout
-routed-picture: runs/routed.png
-runs/routed.png: $(call stage_db,final) flow/routed_picture.tcl
+ROUTED_PICTURE ?= runs/routed.png
+routed-picture: $(ROUTED_PICTURE)
+$(ROUTED_PICTURE): $(call stage_db,final) flow/routed_picture.tcl
 	@PICTURE_DEF=$(FLOW_DIR)/final/$(DESIGN_NAME).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash flow/routed_picture.tcl > $(FLOW_DIR)/final/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/final/picture.log; exit 1; }
 	@echo "picture: $@"
 
 # Picture of the placed layout
-picture: runs/placed.png
-runs/placed.png: $(call stage_db,place) flow/picture.tcl
+PLACED_PICTURE ?= runs/placed.png
+picture: $(PLACED_PICTURE)
+$(PLACED_PICTURE): $(call stage_db,place) flow/picture.tcl
 	@PICTURE_DEF=$(FLOW_DIR)/place/$(DESIGN_NAME).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/place/picture.log; exit 1; }
 	@echo "picture: $@"
@@ -210,8 +219,9 @@ check-floorplan: stitch
 	@FLOW_INPUT=stitch $(LAYOUT_RUN) flow/check_floorplan.tcl > $(FLOW_DIR)/stitch/check_floorplan.log 2>&1; status=$$?; \
 	  grep "^floorplan check" $(FLOW_DIR)/stitch/check_floorplan.log; exit $$status
 
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 early: stitch
-	@$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(THREADS) --early $(FLOW_DIR)/stitch/$(DESIGN_NAME).def --out $(FLOW_DIR)/early
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/stitch/$(DESIGN_NAME).def --out $(FLOW_DIR)/early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -225,3 +235,4 @@ include handoff.mk
 include formal.mk
 include eco.mk
 include eco2.mk
+include compact.mk

@@ -1,11 +1,11 @@
 # Continuous integration
 
 CI_DIR ?= build/ci
-CI_STEPS = ci-model ci-vectors ci-function ci-units ci-eco1 ci-eco2 ci-flow equivalence
+CI_STEPS = ci-model ci-vectors ci-function ci-units ci-eco1 ci-eco2 ci-compact ci-flows
 
 include tools/equivalence.mk
 
-.PHONY: ci ci-model ci-vectors ci-function ci-units ci-eco1 ci-eco2 netlist
+.PHONY: ci ci-model ci-vectors ci-function ci-units ci-eco1 ci-eco2 ci-compact ci-flows ci-flows-main ci-flows-compact netlist
 
 # Run every step in order and stop at the first that fails
 ci:
@@ -59,6 +59,24 @@ ci-eco1: eco1-source
 ci-eco2: eco1-source
 	$(SIGNOFF) validate $(ECO2_CONFIG)
 	$(SIGNOFF) run $(ECO2_CONFIG) -j $(THREADS) --only lock,design --out $(CI_DIR)/eco2
+
+# The compact derivative runs ECO 1's bench, so CI reads its configuration and checks the design file that it names
+ci-compact: eco1-source
+	$(SIGNOFF) validate $(COMPACT_CONFIG)
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(THREADS) --only lock,design --out $(CI_DIR)/compact
+
+# The main block's and the derivative's flows through global placement, each with its checks, the early
+# sign-off and equivalence. Both run side by side at four threads each, so that CI keeps to its time.
+ci-flows:
+	@$(MAKE) --no-print-directory -j2 ci-flows-main ci-flows-compact
+
+ci-flows-main:
+	@set -o pipefail; { $(MAKE) --no-print-directory THREADS=4 ci-flow && $(MAKE) --no-print-directory THREADS=4 equivalence; } 2>&1 \
+	  | sed -u 's/^/main: /'
+
+ci-flows-compact:
+	@set -o pipefail; { $(MAKE) --no-print-directory THREADS=4 compact-ci-flow && $(MAKE) --no-print-directory THREADS=4 compact-equivalence; } 2>&1 \
+	  | sed -u 's/^/compact: /'
 
 # Unit testbenches, each with its own files, which are listed once in the build
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -5,23 +5,30 @@ OWN_CHECKS = utilization clock_tree power_grid tm2_spacing four_state scan_shift
 
 .PHONY: signoff extra-drc own-checks $(addprefix own-,$(OWN_CHECKS))
 
-# Release 1.0's layout, then ECO 1 on it and ECO 2 on that, each with its own configuration and own checks
-signoff: check-tools final eco1 eco2
-	@echo "signoff: running the sign-off command into $(SIGNOFF_DIR)"
-	@$(SIGNOFF) run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); status=$$?; \
+# Release 1.0's layout, then ECO 1 on it and ECO 2 on that, each with its own configuration and own checks.
+# The compact derivative's sign-off runs beside them, and its output follows theirs.
+signoff: check-tools final eco1 eco2 compact
+	@echo "signoff: the compact derivative's sign-off runs alongside, into build/compact_signoff.log"
+	@{ $(MAKE) --no-print-directory compact-signoff > build/compact_signoff.log 2>&1; } & compact=$$!; \
+	  echo "signoff: running the sign-off command into $(SIGNOFF_DIR)"; \
+	  $(SIGNOFF) run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory eco1-signoff || status=1; \
-	  $(MAKE) --no-print-directory eco2-signoff || status=1; exit $$status
+	  $(MAKE) --no-print-directory eco2-signoff || status=1; \
+	  wait $$compact || status=1; \
+	  cat build/compact_signoff.log; exit $$status
 
-# The kit's extra DRC rules, on a copy of the final layout so that the flow can go on meanwhile.
-# They take over an hour on one core.
+# The kit's extra DRC rules, on a copy of a layout so that the flow can go on meanwhile. They take
+# over half an hour on one core. EXTRA_DRC_STAGE names the layout's stage: final, eco1_final or eco2_final.
 EXTRA_DRC_DIR ?= build/extra_drc
-extra-drc: final
+EXTRA_DRC_STAGE ?= final
+EXTRA_DRC_CONFIG ?= signoff/extra_rules.toml
+extra-drc: $(FLOW_DIR)/$(EXTRA_DRC_STAGE)/$(DESIGN_NAME).gds
 	@rm -rf $(EXTRA_DRC_DIR)/layout
 	@mkdir -p $(EXTRA_DRC_DIR)/layout
-	@cp $(FLOW_DIR)/final/$(DESIGN_NAME).def $(FLOW_DIR)/final/$(DESIGN_NAME).gds $(EXTRA_DRC_DIR)/layout/
+	@cp $(FLOW_DIR)/$(EXTRA_DRC_STAGE)/$(DESIGN_NAME).def $(FLOW_DIR)/$(EXTRA_DRC_STAGE)/$(DESIGN_NAME).gds $(EXTRA_DRC_DIR)/layout/
 	@echo "extra-drc: the kit's extra rules on $(EXTRA_DRC_DIR)/layout/$(DESIGN_NAME).gds"
-	@$(SIGNOFF) run signoff/extra_rules.toml --only drc -D layout=$(EXTRA_DRC_DIR)/layout --out $(EXTRA_DRC_DIR)/run
+	@$(SIGNOFF) run $(EXTRA_DRC_CONFIG) --only drc -D layout=$(EXTRA_DRC_DIR)/layout --out $(EXTRA_DRC_DIR)/run
 
 # An own check that fails is open, not failed, while signoff/pending lists it under its name
 own-checks:

@@ -153,16 +153,26 @@ for {set row 0} {$row < 3} {incr row} {
   }
 }
 judge [expr {$uneven == 0}] "A_DOUT bits level across the columns, $uneven bits off"
-set turned 0
+# Macros named in MACRO_FLAT lie with their pin edge level, every other one upright
+set flat_patterns [expr {[info exists ::env(MACRO_FLAT)] ? $::env(MACRO_FLAT) : {}}]
+set wrong {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [[$inst findITerm A_CLK] getBBox]
   set box [$inst getBBox]
-  if {[$pin xMin] > [$box xMin] + $dbu && [$pin xMax] < [$box xMax] - $dbu} {
-    incr turned
+  set level [expr {[$pin xMin] > [$box xMin] + $dbu && [$pin xMax] < [$box xMax] - $dbu}]
+  set planned 0
+  foreach pattern $flat_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      set planned 1
+    }
+  }
+  if {$level != $planned} {
+    lappend wrong [$inst getName]
   }
 }
-judge [expr {$turned == 0}] "every macro has its pin edge upright, $turned not"
+set planned_text [expr {[llength $flat_patterns] ? "upright but $flat_patterns level" : "upright"}]
+judge [expr {![llength $wrong]}] "every macro has its pin edge $planned_text [join $wrong {, }]"
 
 # Keep-outs: sinks within reach of the clock entry, no cell centre on a macro or its halo
 set corner_x [$core xMin]

@@ -82,8 +82,12 @@ lassign [pad_branch {port cfg_clk} cfg_clk register $main_mean cfg_clk_pad] port
 puts [format "cts: cfg_clk at %.3f ns after %d pads, against %.3f ns for clk (slow)" $port_mean $pads $main_mean]
 
 # Start a branch of its own at the clock port, beside the registers' tree, and gather the macro clock
-# pins on it
-set port_net [head_net {port clk}]
+# pins on it. Behind an entry buffer at the pin, the branch starts at the buffer's output.
+set clock_head {port clk}
+if {[[ord::get_db_block] findInst clk_entry_buffer] ne "NULL"} {
+  set clock_head {inst clk_entry_buffer}
+}
+set port_net [head_net $clock_head]
 set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_PORT_DRIVER)] macro_clock_root]
 set macro_net [odb::dbNet_create $block macro_clock]
 $macro_net setSigType CLOCK

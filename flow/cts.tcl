@@ -16,6 +16,10 @@ foreach port [get_ports -filter "direction == input || direction == output"] {
     $net setDoNotTouch 1
   }
 }
+if {[info exists ::env(PORT_NET_CAP)]} {
+  source flow/pin_buffers.tcl
+  buffer_long_input_pins
+}
 detailed_placement
 
 # Take the SRAMs' clock pins off the clock, so that the tree balances the registers alone and the
@@ -51,6 +55,14 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr none {*}$::env(CTS_TOOL_ARGS)
 rule_trunk
 
+# A derivative puts a strong buffer beside the clk pin ahead of the tree's root
+if {[info exists ::env(CTS_ENTRY_BUFFER)]} {
+  source flow/pin_buffers.tcl
+  set entry [buffer_clock_entry $::env(CTS_ENTRY_BUFFER)]
+  rule_trunk
+  puts "cts: [$entry getName] ([[$entry getMaster] getName]) drives the clk pin net's loads"
+}
+
 # Time against the built tree, with port budgets taken from the registers' mean latency
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FILE)
@@ -73,6 +85,16 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 foreach mode {shift func} {
   set_mode $mode
   unset_clock_uncertainty -hold $macro_clock_pins
+}
+
+# A derivative builds a planned reset tree for the clk domain from the loads where the repairs left
+# them, since setup repair moves registers towards their other loads
+if {[info exists ::env(RESET_TREE_FANOUT)]} {
+  source flow/reset_tree.tcl
+  build_reset_tree $flow_dir/cts
+  foreach mode {func shift} {
+    read_sdc -mode $mode [expr {$mode eq "func" ? $::env(SDC_FILE) : $::env(SHIFT_SDC_FILE)}]
+  }
 }
 
 # Legalize

@@ -49,7 +49,9 @@ set line_rams [find_macros RM_IHPSG13_1P_2048x64_c2_bm_bist u_time_deint]
 lassign [turned_size RM_IHPSG13_1P_2048x64_c2_bm_bist] line_width line_height
 set row_pitch [expr {$line_height + $::env(MACRO_ROW_GAP)}]
 set stack_height [expr {3 * $line_height + 2 * $::env(MACRO_ROW_GAP)}]
-set stack_y0 [expr {$core_y0 + ($core_y1 - $core_y0 - $stack_height) * 0.6}]
+# The stack sits at MACRO_STACK_FRACTION of the height left over, 0 at the south edge and 1 at the north
+set stack_fraction [expr {[info exists ::env(MACRO_STACK_FRACTION)] ? $::env(MACRO_STACK_FRACTION) : 0.6}]
+set stack_y0 [expr {$core_y0 + ($core_y1 - $core_y0 - $stack_height) * $stack_fraction}]
 
 # Leave the west band for the input stage and the symbol buffer
 lassign [turned_size RM_IHPSG13_1P_1024x16_c2_bm_bist] buffer_width buffer_height
@@ -85,17 +87,29 @@ set middle_y [expr {$stack_y0 + $row_pitch + $line_height / 2.0}]
 set symbol_buffer [find_macros RM_IHPSG13_1P_1024x16_c2_bm_bist u_freq_deint]
 place_fixed $symbol_buffer [expr {$core_x0 + $halo}] [expr {$middle_y - $buffer_height / 2.0}] R90
 
-# Stack the decoder chain's memories behind column 3, from the south band up to the middle row, pins east
+# Stack the decoder chain's memories behind column 3, from the bottom of the delay-line stack upwards,
+# turned with their pins east. MACRO_EAST_STACK gives another order and orientation (master, instance
+# path and orientation for each, from the south), and MACRO_EAST_BASE = core starts it at the core's edge.
 set x [expr {$east_band_x0 + 2 * $halo}]
+set east_stack {
+  RM_IHPSG13_1P_1024x16_c2_bm_bist u_carrier_order R90
+  RM_IHPSG13_1P_512x16_c2_bm_bist u_rs_decoder R90
+  RM_IHPSG13_1P_512x32_c2_bm_bist u_byte_deint R90
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_viterbi R90
+}
+if {[info exists ::env(MACRO_EAST_STACK)]} {
+  set east_stack $::env(MACRO_EAST_STACK)
+}
 set y $stack_y0
-foreach {master path} {
-  RM_IHPSG13_1P_1024x16_c2_bm_bist u_carrier_order
-  RM_IHPSG13_1P_512x16_c2_bm_bist u_rs_decoder
-  RM_IHPSG13_1P_512x32_c2_bm_bist u_byte_deint
-  RM_IHPSG13_1P_256x64_c2_bm_bist u_viterbi
-} {
-  set inst [place_fixed [find_macros $master $path] $x $y R90]
+if {[info exists ::env(MACRO_EAST_BASE)] && $::env(MACRO_EAST_BASE) eq "core"} {
+  set y $core_y0
+}
+foreach {master path orientation} $east_stack {
+  set inst [place_fixed [find_macros $master $path] $x $y $orientation]
   set y [expr {double([[$inst getBBox] yMax]) / $dbu + 2 * $halo}]
+  if {double([[$inst getBBox] xMax]) / $dbu > $core_x1 - $halo || $y - 2 * $halo > $core_y1} {
+    error "macros: [$inst getName] does not fit in the east band"
+  }
 }
 
 # Remove rows under and beside the macros

@@ -46,7 +46,8 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # that column 3's read buses need on their way to the spine.
 set column2 [join [lrange $line_rams 3 5] |]
 define_pdn_grid -name column2 -macro -instances "^([string map {. \\. [ \\[ ] \\]} $column2])\$" -halo 0
-add_pdn_stripe -grid column2 -layer TopMetal1 -width $::env(PDN_TM1_WIDTH) -pitch $::env(PDN_MACRO_SPARSE_PITCH) \
+set sparse_width [expr {[info exists ::env(PDN_MACRO_SPARSE_WIDTH)] ? $::env(PDN_MACRO_SPARSE_WIDTH) : $::env(PDN_TM1_WIDTH)}]
+add_pdn_stripe -grid column2 -layer TopMetal1 -width $sparse_width -pitch $::env(PDN_MACRO_SPARSE_PITCH) \
   -offset [expr {$::env(PDN_MACRO_SPARSE_PITCH) / 4.0}]
 add_pdn_connect -grid column2 -layers {Metal4 TopMetal1}
 add_pdn_connect -grid column2 -layers {TopMetal1 TopMetal2}

@@ -8,6 +8,7 @@ if {![info exists ::env(CHECK_CORNER)]} {
   exit [run_sessions [file normalize [info script]] $label]
 }
 
+# An empty CHECK_RESET_MAX_DEPTH reports the depth without bounding it
 set max_fanout [setting CHECK_RESET_MAX_FANOUT 8]
 set max_depth [setting CHECK_RESET_MAX_DEPTH 6]
 set max_arrival [setting CHECK_RESET_MAX_ARRIVAL 3.0]
@@ -67,28 +68,41 @@ measure_session $label {
     puts "$label: $where: CHECK_SPEF is empty, so no layout parasitics are read and every wire counts as zero"
   }
 
-  # Find the bypass mux behind the synchronizer
+  # Find the bypass mux behind the synchronizer, through any buffers that repair put ahead of it
   set source [sta::find_net $synchronizer_net]
   if {$source eq "NULL"} {
     error "no net $synchronizer_net"
   }
   set muxes {}
-  foreach pin [sta::net_load_pins $source] {
-    set instance [$pin instance]
-    if {[string match sg13g2_mux2_* [get_property $instance ref_name]]} {
-      lappend muxes $instance
+  set pending [list [list $source {}]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net path
+    if {$net eq ""} continue
+    foreach pin [sta::net_load_pins $net] {
+      if {[$pin is_top_level_port]} continue
+      set instance [$pin instance]
+      set cell [get_property $instance ref_name]
+      if {[string match sg13g2_mux2_* $cell]} {
+        lappend muxes [list $instance $path]
+      } elseif {[string match sg13g2_buf_* $cell]} {
+        lappend pending [list [output_net $instance] [concat $path [list [get_full_name $instance]]]]
+      }
     }
   }
   if {[llength $muxes] != 1} {
     error "$synchronizer_net drives [llength $muxes] muxes, not one"
   }
-  set mux [lindex $muxes 0]
+  lassign [lindex $muxes 0] mux ahead
   set drivers [sta::net_driver_pins $source]
   if {[llength $drivers] != 1} {
     error "$synchronizer_net has [llength $drivers] drivers"
   }
   set synchronizer [[lindex $drivers 0] instance]
   puts "$label: $where: [get_full_name $mux] ([get_property $mux ref_name]) after [get_full_name $synchronizer]"
+  if {[llength $ahead]} {
+    puts "$label: $where: the mux is reached through [join $ahead {, }]"
+  }
 
   # Trace the buffers and inverters down to the end loads
   set buffers 0
@@ -137,8 +151,9 @@ measure_session $label {
   }
   puts [format "%s: %s: %d buffers and inverters, %d reset pins, end loads %s" $label $where $buffers \
     [llength $reset_pins] [join $load_list {, }]]
-  puts [format "%s: %s: depth %d levels (at most %d), largest fanout %d on %s (at most %d)" $label $where \
-    $depth $max_depth {*}$widest $max_fanout]
+  set depth_bound [expr {$max_depth eq "" ? "not bounded" : "at most $max_depth"}]
+  puts [format "%s: %s: depth %d levels (%s), largest fanout %d on %s (at most %d)" $label $where \
+    $depth $depth_bound {*}$widest $max_fanout]
   if {![llength $reset_pins]} {
     error "the tree reaches no RESET_B pin"
   }
@@ -173,7 +188,7 @@ measure_session $label {
 
   # Judge the tree
   set misses {}
-  if {$depth > $max_depth} {
+  if {$max_depth ne "" && $depth > $max_depth} {
     lappend misses "depth $depth levels"
   }
   if {[lindex $widest 0] > $max_fanout} {

@@ -6,7 +6,9 @@ import sys
 
 path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/final/wellfleet_fec.def"
 net = "VDD"
-west_um, east_um = 2900.0, 3450.0
+
+# Take the window's west and east edges in um from the command line where the decoders lie elsewhere
+west_um, east_um = map(float, sys.argv[2:4]) if len(sys.argv) > 3 else (2900.0, 3450.0)
 
 # Drop the net's Metal1 to Metal2 vias in the window, so that its rails there are fed from the straps beyond it
 text = open(path).read()

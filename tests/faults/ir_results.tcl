@@ -25,7 +25,15 @@ foreach macro $macros {
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# Solve the net, fed at its tap pins, with the power of every instance at the default activity
+# Solve the net, fed at its tap pins, with the power of every instance at the default activity, or at
+# the activity of a sign-off run's workload (IR_ACTIVITY_FILE), where the default's clocks that never
+# stop draw twice that workload's power
+if {[info exists ::env(IR_ACTIVITY_FILE)]} {
+  namespace eval ::so {}
+  set_cmd_units -time ns -capacitance pF -resistance kOhm
+  source $::env(IR_ACTIVITY_FILE)
+  puts "ir results: activity from $::env(IR_ACTIVITY_FILE)"
+}
 set_pdnsim_net_voltage -net VDD -voltage 1.2
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 analyze_power_grid -net $net -voltage_file $out/$net.voltage.csv -enable_em -em_outfile $out/$net.current.csv

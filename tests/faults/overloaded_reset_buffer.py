@@ -25,8 +25,18 @@ for found in re.finditer(r"^\s*- (\S+)(.*?)(?=\+|;)", text[start:end], re.M | re
         if pin in ("X", "Y") and inst in cells:
             drives[inst] = net
 
-# Find the bypass mux behind the synchronizer
-muxes = [inst for inst, pin in pins.get(synchronizer_net, []) if cells.get(inst, "").startswith("sg13g2_mux2_")]
+# Find the bypass mux behind the synchronizer, through any buffers ahead of it
+muxes = []
+ahead = [synchronizer_net]
+while ahead:
+    net = ahead.pop()
+    for inst, pin in pins.get(net, []):
+        if pin in ("X", "Y", "Q"):
+            continue
+        if cells.get(inst, "").startswith("sg13g2_mux2_"):
+            muxes.append(inst)
+        elif cells.get(inst, "").startswith("sg13g2_buf_") and inst in drives:
+            ahead.append(drives[inst])
 if len(muxes) != 1 or muxes[0] not in drives:
     sys.exit(f"overloaded_reset_buffer: {synchronizer_net} drives {len(muxes)} muxes in {path}, not one")
 print(f"overloaded_reset_buffer: {muxes[0]} ({cells[muxes[0]]}) after {synchronizer_net}")

@@ -1,0 +1,173 @@
+# Wellfleet-FEC compact derivative sign-off configuration
+
+include = "signoff/wellfleet_fec_compact.limits.toml"
+name = "wellfleet_fec-compact"
+design = "build/eco1/design.json"
+patience = 3
+
+# The derivative's layout folder, which a run on a copy of the layout can replace
+[vars]
+layout = "build/compact/flow/final"
+
+# The patched RTL's netlist from the derivative's own synthesis, and its layout
+[files]
+synth = "build/compact/flow/synth/wellfleet_fec.v"
+def = "$layout/wellfleet_fec.def"
+gds = "$layout/wellfleet_fec.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# Scan lockup
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "the lockup latch between the clk and cfg_clk parts of scan chain 7 holds data for half a cycle in shift"
+
+# Register-port write data
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]",
+         "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "no register of the map has bits 15 to 7, so those bits of a write are not stored"
+
+# Crossings
+# Chain 7 ends on one of the cfg_clk flip-flops, which one depends on placement
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan chain 7 ends in the cfg_clk domain; scan_out carries chain data only in the shift mode, where both clocks run in phase"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.req_level", "u_registers.ack_level"]
+reason = "request and acknowledge levels of the four-phase register-port handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.held_addr", "u_cfg_port.held_wdata", "u_cfg_port.held_write"]
+reason = "held while the request level is high; the clk side reads them only after its request synchronizer shows the level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.held_rdata"]
+to = ["u_cfg_port.cfg_rdata"]
+reason = "held while the acknowledge level is high; the cfg_clk side loads cfg_rdata only after its acknowledge synchronizer shows the level"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ack_reset_sync.first_stage", "u_ack_reset_sync.second_stage", "u_clk_reset_sync.first_stage", "u_clk_reset_sync.second_stage"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through a reset synchronizer in each domain it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.first_stage", "u_cfg_reset_sync.second_stage"]
+modes = ["func"]
+reason = "cfg_rst_n asserts asynchronously and is released through the cfg_clk domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_to_clk.first_stage"]
+modes = ["func"]
+reason = "cfg_rst_n reaches the clk domain through a two-flop synchronizer on both edges and clears the request side synchronously"
+
+# Power workload: the patched bench's sustained run, which reads the copy's vectors.
+# The sources are the placed points of the VDD and VSS tap pins along the north edge, as the derivative's
+# floorplan writes them (build/compact/flow/floorplan/wellfleet_fec.def). Read them again whenever the
+# grid's settings change, since each VSS tap sits on the VSS strap nearest its share of the edge.
+[power]
+workload = "test=sustained,cases=cases"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+sources.VDD = [["TopMetal2", 144.985, 2894.68], ["TopMetal2", 724.92, 2894.68], ["TopMetal2", 1304.855, 2894.68],
+               ["TopMetal2", 1884.79, 2894.68], ["TopMetal2", 2464.73, 2894.68]]
+sources.VSS = [["TopMetal2", 470.16, 2894.68], ["TopMetal2", 1010.16, 2894.68], ["TopMetal2", 1550.16, 2894.68],
+               ["TopMetal2", 2090.16, 2894.68], ["TopMetal2", 2810.16, 2894.68]]
+
+# Faults
+# A fault's copy of the build holds no sign-off run, so the own checks that read one take the layout's own
+# results instead: the flow's slow parasitics for the clock tree, a static solve of the copied layout at
+# the default activity for the power grid, and no wires at all for the edited reset tree.
+[[fault]]
+name = "stretched_die"
+build = "python3 tests/faults/stretch_die.py build/compact/flow/floorplan/wellfleet_fec.def"
+needs = ["build/compact/flow/floorplan/wellfleet_fec.def", "build/compact/flow/synth/wellfleet_fec.v"]
+command = "make compact-own-utilization"
+says = "utilization: FAIL: outline ratio"
+
+[[fault]]
+name = "delay_cell_in_clock_branch"
+build = "python3 tests/faults/slow_clock_leaf.py build/compact/flow/final/wellfleet_fec.def"
+needs = ["build/compact/flow/final/wellfleet_fec.def", "build/compact/flow/final/wellfleet_fec_slow.spef"]
+command = "CHECK_MODES=func=constraints/func.sdc CHECK_CORNERS=slow CHECK_SPEF=build/compact/flow/final/wellfleet_fec_slow.spef make compact-own-clock_tree"
+says = "FAIL: clk skew"
+
+[[fault]]
+name = "rails_cut_from_straps"
+build = "python3 tests/faults/cut_rail_vias.py build/compact/flow/final/wellfleet_fec.def 2000 2550"
+needs = ["build/compact/flow/final/wellfleet_fec.def", "build/signoff/wellfleet_fec-compact/activity/activity.tcl"]
+command = "IR_DEF=build/compact/flow/final/wellfleet_fec.def IR_ACTIVITY_FILE=build/signoff/wellfleet_fec-compact/activity/activity.tcl tests/faults/ir_results.sh build/faults/compact_power_grid/ir && make compact-own-power_grid COMPACT_SIGNOFF_DIR=build/faults/compact_power_grid"
+says = "FAIL: VDD Metal1 at"
+
+[[fault]]
+name = "wide_tm2_bus"
+build = "python3 tests/faults/widen_tm2_bus.py build/compact/flow/final/wellfleet_fec.gds"
+needs = ["build/compact/flow/final/wellfleet_fec.gds"]
+command = "make compact-own-tm2_spacing"
+says = "places closer than 5 um"
+
+# The patch goes into the project, and make copies it into the patched RTL again before the simulation
+[[fault]]
+name = "unreset_pkt_error"
+patch = "tests/faults/unreset_pkt_error.patch"
+command = "make compact-own-four_state"
+says = "pkt_error is unknown"
+
+[[fault]]
+name = "crossed_scan_chains"
+build = "python3 tests/faults/cross_scan_chains.py build/compact/flow/final/wellfleet_fec.v"
+needs = ["build/compact/flow/final/wellfleet_fec.v"]
+command = "make compact-own-scan_shift"
+says = "chain 2 is broken"
+
+[[fault]]
+name = "overloaded_reset_buffer"
+build = "python3 tests/faults/overloaded_reset_buffer.py build/compact/flow/final/wellfleet_fec.def"
+needs = ["build/compact/flow/final/wellfleet_fec.def"]
+command = "CHECK_SPEF= make compact-own-reset_tree"
+says = "drives 16 loads"
