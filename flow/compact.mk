@@ -45,9 +45,12 @@ export MACRO_FLAT = u_carrier_order.*
 # Power grid
 # Sized for 1.25 times the derivative's measured peak of 27.2 mW, 28.3 mA a rail. The decoder band
 # draws most of it at the south end of the straps, 2.8 mm from the taps, and with release 1.0's grid
-# the drop there was 1.99% at 1.25 times peak. Most of that current runs south over the delay-line
-# columns, so the TopMetal1 straps over the macros are twice as wide. The core straps keep their
-# width, since a wider strap's via stacks close Metal2 to Metal5 tracks in every row it crosses.
+# the drop there was 1.99% at 1.25 times peak. The TopMetal1 straps run unbroken only in the spine, the
+# channel and the bands, so four times as many TopMetal2 ties hand the current between them and the
+# straps over each macro. The ties stay 4 um wide, under the width at which the 5 um spacing applies.
+# Twice as wide straps over the macros add a little. The core straps keep their width, since a wider
+# strap's via stacks close Metal2 to Metal5 tracks in every row it crosses.
+export PDN_TM2_PITCH = 45.0
 export PDN_MACRO_WIDTH = 12.0
 export PDN_MACRO_SPARSE_WIDTH = 20.0
 
