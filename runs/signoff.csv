@@ -17,6 +17,24 @@ wellfleet_fec,setup_slack_ns,0.425412
 wellfleet_fec,synth_cells,20558
 wellfleet_fec,timed_endpoints,27600
 wellfleet_fec,wire_length_um,2.38725e+06
+wellfleet_fec-compact,bench_acs_units,32
+wellfleet_fec-compact,bench_cycles_per_bit,4
+wellfleet_fec-compact,bench_peak_from_ns,4.27612e+06
+wellfleet_fec-compact,bench_peak_to_ns,4.28049e+06
+wellfleet_fec-compact,cell_area_um2,616615
+wellfleet_fec-compact,core_area_um2,8.05224e+06
+wellfleet_fec-compact,decode_rate_ratio,1
+wellfleet_fec-compact,die_area_um2,8.40814e+06
+wellfleet_fec-compact,excepted_endpoints,220
+wellfleet_fec-compact,exceptions,9
+wellfleet_fec-compact,hold_slack_ns,0.100494
+wellfleet_fec-compact,max_delays_ns,11.43
+wellfleet_fec-compact,period_ns,11.43
+wellfleet_fec-compact,power_mw,27.2813
+wellfleet_fec-compact,setup_slack_ns,0.521802
+wellfleet_fec-compact,synth_cells,21107
+wellfleet_fec-compact,timed_endpoints,27600
+wellfleet_fec-compact,wire_length_um,2.62726e+06
 wellfleet_fec-eco1,bench_acs_units,32
 wellfleet_fec-eco1,bench_cycles_per_bit,4
 wellfleet_fec-eco1,bench_peak_from_ns,4.27612e+06

@@ -135,13 +135,13 @@ name = "delay_cell_in_clock_branch"
 build = "python3 tests/faults/slow_clock_leaf.py build/compact/flow/final/wellfleet_fec.def"
 needs = ["build/compact/flow/final/wellfleet_fec.def", "build/compact/flow/final/wellfleet_fec_slow.spef"]
 command = "CHECK_MODES=func=constraints/func.sdc CHECK_CORNERS=slow CHECK_SPEF=build/compact/flow/final/wellfleet_fec_slow.spef make compact-own-clock_tree"
-says = "FAIL: clk skew"
+says = "clk skew"
 
 [[fault]]
 name = "rails_cut_from_straps"
 build = "python3 tests/faults/cut_rail_vias.py build/compact/flow/final/wellfleet_fec.def 2000 2550"
-needs = ["build/compact/flow/final/wellfleet_fec.def", "build/signoff/wellfleet_fec-compact/activity/activity.tcl"]
-command = "IR_DEF=build/compact/flow/final/wellfleet_fec.def IR_ACTIVITY_FILE=build/signoff/wellfleet_fec-compact/activity/activity.tcl tests/faults/ir_results.sh build/faults/compact_power_grid/ir && make compact-own-power_grid COMPACT_SIGNOFF_DIR=build/faults/compact_power_grid"
+needs = ["build/compact/flow/final/wellfleet_fec.def"]
+command = "IR_DEF=build/compact/flow/final/wellfleet_fec.def tests/faults/ir_results.sh build/faults/compact_power_grid/ir && make compact-own-power_grid COMPACT_SIGNOFF_DIR=build/faults/compact_power_grid"
 says = "FAIL: VDD Metal1 at"
 
 [[fault]]

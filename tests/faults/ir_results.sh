@@ -19,7 +19,7 @@ for index in 0 1; do
 done
 grep -h "^ir results:\|Worstcase IR drop\|Total power\|ERROR" "$out"/VDD.log "$out"/VSS.log || true
 if [ $failed -ne 0 ]; then
-  tail -5 "$out"/VDD.log "$out"/VSS.log
+  tail -n 5 "$out"/VDD.log "$out"/VSS.log
   echo "ir results: FAIL"
   exit 1
 fi
