@@ -5,18 +5,19 @@ OWN_CHECKS = utilization clock_tree power_grid tm2_spacing four_state scan_shift
 
 .PHONY: signoff extra-drc own-checks $(addprefix own-,$(OWN_CHECKS))
 
-# Release 1.0's layout, then ECO 1 on it and ECO 2 on that, each with its own configuration and own checks.
-# The compact derivative's sign-off runs beside them, and its output follows theirs.
+# Release 1.0's layout, then ECO 1 on it and ECO 2 on that, and the compact derivative, each with its own
+# configuration and own checks. Two sign-offs run at a time: release 1.0's and then ECO 1's, and beside
+# them the derivative's and then ECO 2's, whose output follows.
 signoff: check-tools final eco1 eco2 compact
-	@echo "signoff: the compact derivative's sign-off runs alongside, into build/compact_signoff.log"
-	@{ $(MAKE) --no-print-directory compact-signoff > build/compact_signoff.log 2>&1; } & compact=$$!; \
+	@echo "signoff: the derivative's and ECO 2's sign-offs run alongside, into build/signoff_second_lane.log"
+	@{ status=0; $(MAKE) --no-print-directory compact-signoff || status=1; \
+	   $(MAKE) --no-print-directory eco2-signoff || status=1; exit $$status; } > build/signoff_second_lane.log 2>&1 & lane=$$!; \
 	  echo "signoff: running the sign-off command into $(SIGNOFF_DIR)"; \
 	  $(SIGNOFF) run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory eco1-signoff || status=1; \
-	  $(MAKE) --no-print-directory eco2-signoff || status=1; \
-	  wait $$compact || status=1; \
-	  cat build/compact_signoff.log; exit $$status
+	  wait $$lane || status=1; \
+	  cat build/signoff_second_lane.log; exit $$status
 
 # The kit's extra DRC rules, on a copy of a layout so that the flow can go on meanwhile. They take
 # over half an hour on one core. EXTRA_DRC_STAGE names the layout's stage: final, eco1_final or eco2_final.
