@@ -7,10 +7,10 @@ HANDOFF_CONFIG_eco2 = signoff/$(DESIGN_NAME)_eco2.toml
 HANDOFF_CONFIG_compact = signoff/$(DESIGN_NAME)_compact.toml
 handoff_dir = $(HANDOFF_DIR)/$(DESIGN_NAME)-$(1)
 
-# Port timing of the views may differ from the run's by 4 ps. On release 1.2's set, outputs agree within
-# 3.7 ps at the slow corner (3.6 typical, 2.5 fast) and inputs where the view gives more slack within 2.8 ps
-# (2.5 typical, 1.9 fast).
-HANDOFF_TOLERANCE ?= 0.004
+# Port timing of the views may differ from the run's by 5 ps. Outputs agree within 3.7 ps at the slow
+# corner on release 1.2's set (3.6 typical, 2.5 fast) and within 4.2 ps on the derivative's (3.5, 2.4),
+# and inputs where the view gives more slack within 2.8 and 3.4 ps.
+HANDOFF_TOLERANCE ?= 0.005
 
 # Port drivers are timed with the platform's cell views, which sign-off reads. {corner} stands for the run's corner.
 HANDOFF_DRIVER_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_{corner}.lib
