@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, and a
 second time later, by reading it with concrete cases: ordinary operation,
 limits and mode changes, and the budgets. R14 to R17 come from the same
-reading of the plan for release 1.2, the clock entry and the reset tree. Each finding below has its failing
+reading of the plan for release 1.2, the clock entry and the reset tree, and R18 to R23 from the
+reading of the plan for release 1.3, the compact derivative. Each finding below has its failing
 case, the fix that the plan and the design now carry, and the test or run
 that covers it.
 
@@ -152,11 +153,11 @@ that covers it.
      - The clock and the eight inputs with long pin nets have a buffer at
        the pin, so inputs where a view gives more slack agree within 2.8 ps.
        Inputs where it gives less are reported apart with that reason.
-       Outputs agree within 9.2 ps at the slow corner, against 5 ps, and stay
-       open, since the views' delay tables interpolate between output loads
-       of 2.3 and 39 fF.
-     - The hand-off read-back on release 1.2's views (release-4, tolerance
-       10 ps); runs/eco2-2.rst
+       Release 1.2's outputs agreed within 9.2 ps at the slow corner. The
+       views' output tables are now timed again on the layout over loads
+       from 0 to 180 fF, and outputs agree within 3.7 ps (R22).
+     - The hand-off read-back on release 1.2's views (release-5, tolerance
+       4 ps); runs/eco2-2.rst
    * - R17
      - ``cfg_clk`` is padded to the main clock's mean latency because the
        tester drives both clocks in phase in scan shift. Delay added to
@@ -168,3 +169,53 @@ that covers it.
        shift-mode hold moved by 14 ps or less.
      - ``make shift-hold`` on ECO 2's sign-off run, which names the paths
        between the clocks at both corners
+   * - R18
+     - A 65% core from an estimate of 0.44 mm2 of standard cells needs a
+       die of 2,900.4 um a side, 8,412,600 um2, over the goal of
+       8,410,000 um2.
+     - high
+     - The goal comes from the measured netlist of release 1.1's RTL
+       (21,107 cells, 431,428 um2). The floorplan derives the outline from
+       the first synthesized netlist and rounds the die up to whole sites
+       and tracks: 2,899.68 um a side, 8,408,144 um2, at 65.00%.
+     - The sign-off's goals check on the derivative; the own utilization
+       check at its floorplan (target 65%, ratio 1.0 on the die)
+   * - R19
+     - A decoder band north of the stack puts the packet registers about
+       5.7 mm of wire from the ``clk`` pin.
+     - low
+     - Both bands were built to the clock tree. The north band's tree
+       reached 2.608 ns of insertion at the slow corner, the south band's
+       2.276 ns, and the south band was chosen.
+     - runs/compact-1.rst; the own clock-tree check (insertion at most
+       3.0 ns, skew at most 0.6 ns) on the derivative's layout
+   * - R20
+     - The same current over straps 7% longer, with about 1.3 times the
+       current each, raises the drop about 1.4 times, and a strap at 53% of
+       its current limit would pass 70%.
+     - medium
+     - The grid was sized from the derivative's own run. With release
+       1.0's grid the drop was 1.99% at 1.25 times peak, since the decoders
+       draw at the far end of the straps, so the straps over the macros are
+       twice as wide.
+     - The sign-off's static drop and the own grid-current check at peak
+       and 1.25 times peak on the derivative's layout; runs/compact-2.rst
+   * - R21
+     - A 2,900 um square die with release 1.0's margins has a core of about
+       2,860 by 2,820 um, which fails a ratio of 1:1 taken on the core.
+     - low
+     - The ratio is taken on the die, as for the main block.
+     - The own utilization check, which takes the ratio on the die
+   * - R22
+     - Release 1.2's views keep their 9.2 ps miss on outputs if only the
+       derivative's views get a finer load index.
+     - low
+     - Both sets of views are written by the same rules, with the output
+       tables timed again on each layout.
+     - The hand-off read-back on both sets (release-5, tolerance 4 ps)
+   * - R23
+     - The derivative's limits include the main block's, with a die-area
+       goal of 10,286,413 um2, and add 8,410,000 um2.
+     - low
+     - None needed. Both goals are checked and the tighter one binds.
+     - The sign-off's goals check on the derivative

@@ -3,8 +3,9 @@ Integration notes
 
 Wellfleet-FEC is delivered as a hard block, ``wellfleet_fec``, with its own supply taps, clock
 entry and scan chains. This note gives what the chip level must provide and what the views give
-you. The ports and registers are specified in :doc:`interface`, and the figures below come from
-the release run of release 1.2, release-4, on commit 40f40de.
+you. The ports and registers are specified in :doc:`interface`. The figures below come from the
+release run of release 1.2, release-4, on commit 40f40de, and those of the compact derivative from
+its sign-off in release 1.3's run, release-5.
 
 Release 1.2
 -----------
@@ -27,13 +28,98 @@ The netlist, the GDS, the parasitics and the timing views change. Swap the views
 for those of release 1.2 as a set. Release 1.1 was release 1.0 with the standard's Mode 3 carrier
 randomization table in the frequency deinterleaver's lookup (see :doc:`isdbt_functions`).
 
+Compact derivative
+------------------
+
+Release 1.3 adds a second product, ``wellfleet_fec-compact``, with release 1.2's function, ports,
+registers, resets and scan chains in a square die of 2,899.68 um a side. Its top module is also
+``wellfleet_fec``, so a chip uses one or the other. Its pins stand on the same edges as release
+1.2's, in the same order, at their own positions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Position (um)
+   * - ``cell_*``, ``cell_ready`` (20)
+     - west
+     - y = 1574.1 to 1665.3
+   * - ``pkt_*``, ``pkt_ready`` (12)
+     - east
+     - y = 1355.9 to 1408.7
+   * - ``clk``
+     - south
+     - x = 20.0
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (19)
+     - south
+     - x = 29.6 to 116.0
+   * - ``cfg_*`` (45)
+     - south
+     - x = 300.0 to 511.2
+   * - ``VDD`` taps
+     - north
+     - x = 145.0, 724.9, 1304.9, 1884.8, 2464.7
+   * - ``VSS`` taps
+     - north
+     - x = 470.2, 1010.2, 1550.2, 2090.2, 2810.2
+
+Its clock pin drives one ``sg13g2_buf_16`` beside it, as release 1.2's does, and presents
+19.3 fF at the slow corner. Balance against the mean register arrival, since the port budgets
+count from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Typical corner
+     - Fast corner
+   * - ``clk``, mean register arrival
+     - 2.34 ns
+     - 1.53 ns
+     - 1.07 ns
+   * - ``clk``, latest sink (insertion delay)
+     - 2.60 ns
+     - 1.71 ns
+     - 1.20 ns
+   * - ``cfg_clk``, mean register arrival
+     - 2.25 ns
+     - 1.39 ns
+     - 0.93 ns
+
+The mean arrivals are the sign-off run's, and the insertion delay the project's own clock check's.
+
+The SRAM clock pins are 0.31 ns ahead of the register leaves at the slow corner, and skew over every
+sink is 0.45 ns at the slow corner. The port budgets are release 1.2's. At the sustained run's peak
+(27.28 mW) the taps carry these currents, and the block's own drop at 1.25 times peak is 1.02% on
+VDD and 1.22% on VSS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - At peak (mA)
+     - At 1.25 times peak (mA)
+   * - ``VDD``
+     - 6.02, 1.64, 4.11, 5.77, 5.20
+     - 7.52, 2.05, 5.14, 7.21, 6.50
+   * - ``VSS``
+     - 4.41, 3.59, 3.46, 4.03, 7.24
+     - 5.51, 4.49, 4.33, 5.04, 9.06
+
+The ``clk`` domain's reset reaches every pin within 2.05 ns of the synchronizer's clock edge at the
+slow corner. The derivative's hand-off set is in ``build/handoff/wellfleet_fec-compact/``.
+
 Views
 -----
 
 From a clean checkout, ``make signoff`` builds release 1.0's layout from synthesis to GDS, applies
-ECO 1 and ECO 2 to it, and signs off the three layouts, and ``make handoff`` then writes release
-1.2's hand-off set into ``build/handoff/`` from ECO 2's sign-off run and reads the views back. The timing views
-and parasitics are those of the sign-off run, so ``make views`` alone also needs it.
+ECO 1 and ECO 2 to it, builds the compact derivative, and signs off the four layouts, and ``make
+handoff`` then writes release 1.2's hand-off set into ``build/handoff/wellfleet_fec-eco2/`` from
+ECO 2's sign-off run, and the derivative's into ``build/handoff/wellfleet_fec-compact/``, and reads
+each set's views back. The timing views and parasitics are those of the sign-off runs, so ``make
+views`` alone also needs them.
 
 .. list-table::
    :header-rows: 1
@@ -59,13 +145,14 @@ and parasitics are those of the sign-off run, so ``make views`` alone also needs
 
 The timing views give the clock-to-output arcs at their nominal delay and the setup and hold
 arcs with the block's 5% derates already in them, so apply the chip's own derates to the
-clock-to-output arcs only. Where a view gives an input more slack than the sign-off run, it
-gives at most 2.8 ps more. On outputs the views agree within 9.2 ps at the slow corner, 5.0 ps at
-the typical and 3.5 ps at the fast one. A view's delay tables keep output loads of 2.3 and 39 fF,
-and the run's 12 fF load lies between them, where interpolating alone is 6.7 ps off on
-``scan_out[5]``. Where a view gives an input less slack, the difference reaches 27 ps on
-``cell_valid``'s hold at the slow corner against that port's own worst path, which is on the safe
-side.
+clock-to-output arcs only. The output arcs' tables are timed again on the layout after the view
+is written, at loads from 0 to 180 fF that put the port budgets' 10 and 20 fF on table points. On
+release 1.2's set, outputs agree with the sign-off run within 3.7 ps at the slow corner, 3.6 ps at
+the typical and 2.5 ps at the fast one, and where a view gives an input more slack it gives at most
+2.8 ps more. On the derivative's set, outputs agree within 4.1 ps at the slow corner, 3.5 ps at
+the typical and 2.3 ps at the fast one, and optimistic inputs within 3.4 ps. Where a view gives an
+input less slack, the difference reaches 27 ps on release 1.2's ``cell_valid`` hold at the slow
+corner against that port's own worst path, and 15 ps on the derivative, which is on the safe side.
 
 The kit ships nominal extraction rules only, so the slow and fast parasitics scale its nominal
 capacitance by +12% and -12%, as the sign-off command does. The density rules were not run,

@@ -169,3 +169,46 @@ and then at 1.25 times peak:
 The analysis is static with ideal sources at the taps, so dynamic
 drop, decoupling and the chip's path from its pads to the taps are not covered, and the power is
 that of the functional mode at the typical corner.
+
+Compact derivative
+------------------
+
+The compact derivative (release 1.3) has the same supply scheme in its square outline: five taps a
+rail along a north edge of 2,900 um, a bus for each rail, and TopMetal1 straps in pairs every
+180 um. Its peak power is 27.2 mW at the sustained run's peak burst, or 22.7 mA a rail, so the
+design point is 28.3 mA a rail.
+
+The decoder band lies south of the delay-line stack, 2.8 mm from the taps, and draws most of the
+current. The core straps run unbroken only in the spine, the channel and the west and east bands,
+and the straps over each macro end at the macro's edge, so the current passes between them along
+the TopMetal2 ties. With the main block's grid the drop reached 1.99% at 1.25 times peak
+(runs/compact-2.rst). The derivative therefore has four times as many ties, 4 um wide every 45 um,
+which keeps them narrower than the width at which TopMetal2's 5 um spacing applies, and straps over
+the macros of 12 um every 60 um (20 um every 300 um over column 2), against 6 um (10 um). The core
+straps stay 10 um wide, since a wider strap's via stacks to the Metal1 rails close Metal2 to
+Metal5 tracks in every row it crosses.
+
+.. list-table:: Compact derivative: static drop, current per tap and worst current share
+   :header-rows: 1
+
+   * - Figure
+     - At peak
+     - At 1.25 times peak
+   * - ``VDD`` drop, worst pin (2604.1, 389.7)
+     - 9.75 mV, 0.81%
+     - 12.18 mV, 1.02%
+   * - ``VSS`` drop, worst pin (2604.1, 392.9)
+     - 11.71 mV, 0.98%
+     - 14.63 mV, 1.22%
+   * - ``VDD`` taps at x = 145.0, 724.9, 1304.9, 1884.8, 2464.7 um (mA)
+     - 6.02, 1.64, 4.11, 5.77, 5.20
+     - 7.52, 2.05, 5.14, 7.21, 6.50
+   * - ``VSS`` taps at x = 470.2, 1010.2, 1550.2, 2090.2, 2810.2 um (mA)
+     - 4.41, 3.59, 3.46, 4.03, 7.24
+     - 5.51, 4.49, 4.33, 5.04, 9.06
+   * - Worst strap or via, the VSS Metal1 rail along the carrier-order buffer's north edge
+     - 15.6% of its DC limit
+     - 19.5%
+
+The figures are from the derivative's sign-off run compact-3 and its grid-current check. The taps
+are 20 um wide TopMetal2 pins on the north edge, centred at y = 2894.68 um.

@@ -512,6 +512,12 @@ synchronizer's clock edge at the slow corner, at most, against a bound of 3.0 ns
 mode holds ``rst_n`` inactive, so it has no recovery or removal check. The ``cfg_clk`` domain's reset
 and the ``rst_n`` branch to ``u_ack_reset_sync`` are short and were left as routed.
 
+Release 1.2's tree was repaired without the layout tool's noise cures, because the cures would have
+chained its long runs deeper than the six levels planned. That bound was the plan's, not a
+requirement, and an asynchronous clear must never glitch. A later ECO and any new layout therefore
+keep the noise repair on and take the tree's depth from the release budget of 3.0 ns, as the
+compact derivative does.
+
 Power grid
 ----------
 
@@ -594,3 +600,120 @@ the ports, logic, pins, pin order, outline, placement (less the 379 removed buff
 TopMetal1 and TopMetal2 grid unchanged. The clock tree is not held, since the entry buffers join it
 ahead of its roots. No unchanged cell may move, at most 328 cells may be added and at most 970 nets
 routed again.
+
+Compact derivative
+------------------
+
+Release 1.3 adds a second product, ``wellfleet_fec-compact``: release 1.1's function (release 1.0's
+RTL with ECO 1's carrier table, N = 32) in a square outline at 65% utilization, built from synthesis
+to GDS by the same flow with its own settings (``flow/compact.mk``). Every limit of this
+specification holds for it unchanged, except the outline. The clock entry buffer, the buffers at
+long input pins and the planned reset tree, which ECO 2 added to release 1.2, are part of its flow
+from the floorplan on.
+
+Outline
+~~~~~~~
+
+Utilization is counted as for the main block. The derivative's first synthesized netlist is ECO 1's:
+21,107 standard cells of 431,428 um2 and 14 macros of 4,802,260 um2, so a 65% core is
+8,051,828 um2. With the main block's margins (20.16 um west and east, 22.68 um south and
+60.48 um north), a square die is 2,899.4 um a side. The floorplan derives the outline from the
+netlist, rounds the die up to 2,899.68 um a side (8,408,144 um2, under the bound of
+8,410,000 um2) and snaps the core to sites and rows inside the margins: 2,859.36 by 2,816.10 um,
+at 65.00%. The ratio of 1:1 is taken on the die.
+
+Floorplan
+~~~~~~~~~
+
+The three columns of delay-line macros keep their spine and channel, and so the read-path
+distances of the main block. The stack is 2,433 um tall and stands against the north edge of the
+core. The west band keeps the main block's width for the input stage and the symbol buffer, which
+leaves 283 um for the east band. Its four memories stand on the core's south edge: the Viterbi
+decoder's survivor memory, the byte deinterleaver's and the RS decoder's buffers, turned with their
+pins east, and the carrier-order buffer, which is too wide turned and stands upright with its pins
+north.
+
+The decoder chain lies in the 382 um band south of the stack, next to the clock entry and the
+register port, and ends at the packet pins on the east edge beside the RS decoder's buffer. A band
+north of the stack would be nearer the taps, but it put the packet registers 0.33 ns further down
+the clock tree (runs/compact-1.rst). The pins stand on the main block's edges, with ``clk``
+20 um from the southwest corner.
+
+The final stage's report gives the worst bit of each macro at the slow corner on the extracted
+wires. The read from column 2's north macro is the derivative's tightest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Worst read slack (ns)
+     - Span / wire to the capture flip-flop (um)
+   * - ram0
+     - column 1, south
+     - +0.479
+     - 959 / 969
+   * - ram1
+     - column 1, middle
+     - +0.770
+     - 137 / 276
+   * - ram2
+     - column 1, north
+     - +0.483
+     - 960 / 978
+   * - ram3
+     - column 2, south
+     - +0.472
+     - 849 / 930
+   * - ram4
+     - column 2, middle
+     - +0.736
+     - 25 / 103
+   * - ram5
+     - column 2, north
+     - +0.455
+     - 848 / 891
+   * - ram6
+     - column 3, south
+     - +0.568
+     - 1555 / 1582
+   * - ram7
+     - column 3, middle
+     - +0.686
+     - 732 / 777
+   * - ram8
+     - column 3, north
+     - +0.586
+     - 1556 / 1590
+
+Clock tree
+~~~~~~~~~~
+
+An ``sg13g2_buf_16`` beside the ``clk`` pin drives the registers' root and the macros' branch,
+``cfg_clk`` is padded to the main clock's mean latency for scan shift, and the four timed inputs
+whose pin nets would carry more than 30 fF (``scan_in[3]``, ``[5]``, ``[6]`` and ``[7]``) get an
+``sg13g2_buf_8`` at the pin. The macros' branch lands 0.2 ns ahead of the registers' mean latency
+at the tree, against 0.3 ns in the main block, because the skew budget counts the macro pins and
+the registers spread wider over the square die. On the final layout the insertion delay is 2.60 ns
+and the skew 0.45 ns at the slow corner, with the macros 0.31 ns ahead of the registers' mean.
+
+Reset tree
+~~~~~~~~~~
+
+The flow moves ``u_clk_reset_sync`` and its bypass multiplexer to the middle of the ``clk`` domain's
+2,011 placed reset loads, in the decoder band, and builds the tree with the tree builder once the
+clock tree's repairs are done, from ``sg13g2_buf_8`` and ``sg13g2_buf_16``, at most 8 loads a buffer.
+The tree's cells are kept from later repairs, and the repairs, with their noise cures on, may still
+buffer its nets. The tree has 309 buffers, 5 deep, and releases every pin between 1.67 and 2.04 ns
+after the synchronizer's clock edge at the slow corner.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the main block's, derived again for the outline, with five taps a rail along the north
+edge. The decoder band draws most of the current at the far end of the straps from the taps, and
+the TopMetal1 straps run unbroken only in the spine, the channel and the bands, so the TopMetal2
+ties that hand the current between them are 16 um wide, against 4 um, and the TopMetal1 straps
+over the macros 12 um (20 um over column 2), against 6 um (10 um). The core straps keep 10 um,
+since a wider strap's via stacks close Metal2 to Metal5 tracks in every row. The sizing is in
+:doc:`power_grid`.

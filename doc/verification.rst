@@ -157,6 +157,19 @@ a fanout over 8 or a release later than 3.0 ns after the synchronizer's clock ed
 release 1.1's layout (33 deep, 8.035 ns) and on the fault that puts two leaf buffers' loads on
 one (16 loads).
 
+Compact derivative
+------------------
+
+The compact derivative (release 1.3) has release 1.1's patched RTL, vectors and bench, so
+``signoff/wellfleet_fec_compact.toml`` runs the bench, coverage and mutants on that RTL and compares
+its own synthesized and final netlists with it. Its seven faults plant a bad input for each own
+check that it runs: a stretched die for the utilization check (target 65%, ratio 1.0 on the die), a
+delay cell in a clock leaf, rail vias cut from the straps in the decoder band, a wide TopMetal2 bus,
+an unreset ``pkt_error``, crossed scan chains and a reset buffer with 16 loads. The reset-tree check
+runs on it with its depth unbounded. The scan shift and four-state simulations run on its final
+netlist and the patched RTL, and CI runs its flow through global placement with the floorplan and
+flow checks, the early sign-off and the equivalence check, beside the main block's.
+
 Equivalence
 -----------
 

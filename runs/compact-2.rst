@@ -109,13 +109,15 @@ and stay narrow, so the only wide TopMetal2 lines are the buses and taps, 5 um a
 The noise repair
 ----------------
 
-The noise repair stayed on in every stage. Its final report after the routed layout's repair still
-names nets ahead of reset pins that a switching neighbour could pulse:
+The noise repair stayed on in every stage. Its report after the routed layout's hold repair, in
+the final layout's flow (release-5), still names nets ahead of reset pins that it estimates a
+switching neighbour could pulse:
 
 .. code-block:: text
 
-   [WARNING RSZ-9971] Switching neighbours could flip 4 net(s) ahead of set or reset pins: _05832_ may move by 0.89 of the supply. Stronger drivers, buffers or space for the wires cure it.
+   [WARNING RSZ-9971] Switching neighbours could flip 6 net(s) ahead of set or reset pins: _05834_ may move by 1.00 of the supply. Stronger drivers, buffers or space for the wires cure it.
 
-``_05832_`` is the 30 um net from ``u_ack_reset_sync``'s bypass multiplexer to the two flip-flops of
-``u_cfg_port.u_ack_sync``. The report names only the worst net. Release 1.0's flow gave the same
-kind of report (up to 6 nets). Neither the sign-off nor a specification limit judges it.
+``_05834_`` is ``u_cfg_port.port_rst_n``, the AND of the ``cfg_clk`` domain's two synchronized resets,
+driven by an ``sg13g2_and2_1`` beside the register port. The report names only the worst net.
+Release 1.0's flow gave the same kind of report (up to 6 nets).
+Neither the sign-off nor a limit of the specification judges it, and it is listed as open.

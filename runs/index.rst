@@ -268,6 +268,46 @@ the runs that decided something follow the table.
      - 0
      - 30,795
      - 54.88%
+   * - compact-1
+     - 65cddcd
+     - the derivative's outline, bands and reset tree, judged at placement and the clock tree (setup at placement, ideal clocks)
+     - -0.242
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 65.00% at the floorplan
+   * - compact-2
+     - 65cddcd, d67c0d5
+     - the derivative's closure: SRAM Liberty, the macros' lead and the grid, on the flow's final report
+     - +0.455
+     - 0.000
+     - +0.101
+     - 0
+     - 0
+     - 30,929
+     - 67.30%
+   * - compact-3
+     - d67c0d5
+     - the derivative's recording sign-off run, all checks passed but two faults that could not run in a copy
+     - +0.522
+     - 0.000
+     - +0.100
+     - 0
+     - 0
+     - 30,929
+     - 67.30%
+   * - release-5
+     - 1da60b3
+     - whole sign-off of the four layouts with the release bars from a clean checkout, SIGNOFF PASS for each, and the hand-off sets of release 1.2 and the derivative (the derivative's figures)
+     - +0.522
+     - 0.000
+     - +0.100
+     - 0
+     - 0
+     - 30,929
+     - 67.30%
 
 Records
 -------
@@ -294,3 +334,8 @@ Records
    eco2-1
    eco2-2
    release-4
+   compact-1
+   compact-2
+   compact-3
+   extra-drc-2
+   release-5
