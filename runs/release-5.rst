@@ -3,7 +3,7 @@ release-5: release 1.3
 
 Release 1.3 was built from a clean checkout of commit 1da60b3, placed beside the locked limits so
 that the lock check ran, with an empty build folder. The hand-off sets were built from commit
-64f47a8, which changes only the read-back tolerance from 4 to 5 ps. CI (``.ci/run`` with an empty
+64f47a8, which changes only the read-back tolerance from 4 to 5 ps and a note on the tools. CI (``.ci/run`` with an empty
 HOME on a clean clone of 1da60b3) passed in 1,123 s beside the release run.
 
 .. code-block:: text

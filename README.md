@@ -17,9 +17,9 @@ in `runs/compact_routed.png`.
 **Status: release 1.3, signed off.** Release 1.3 adds a second product, `wellfleet_fec-compact`:
 release 1.2's function in a square die at 65% utilization, 18% smaller, built from synthesis to GDS
 by the same flow with its own settings. Release 1.2 stays as it was. Release 1.3 is commit 64f47a8,
-which differs from 1da60b3 only in the hand-off read-back's tolerance. On a clean checkout of
-1da60b3 with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` built release 1.0's
-layout, applied ECO 1 and ECO 2 to it, built the derivative, and gave `SIGNOFF PASS` with the
+which differs from 1da60b3 only in the hand-off read-back's tolerance and a tools note. On a clean
+checkout of 1da60b3 with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` built release
+1.0's layout, applied ECO 1 and ECO 2 to it, built the derivative, and gave `SIGNOFF PASS` with the
 release bars for `wellfleet_fec` (release 1.0), `wellfleet_fec-eco1` (release 1.1),
 `wellfleet_fec-eco2` (release 1.2) and `wellfleet_fec-compact` (the derivative). Every one of the
 project's own checks passed on each layout, and `make handoff` on 64f47a8 built the hand-off sets of
