@@ -120,7 +120,7 @@ which is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, vector regeneration, testbench with coverage and mutants, unit benches, ECO 1's patched bench, ECO 2's and the derivative's configurations, and both flows through global placement side by side with their checks and equivalence (about 18 minutes) |
+| `make ci` | The test command: model self-test, vector regeneration, testbench with coverage and mutants, unit benches, ECO 1's patched bench, ECO 2's and the derivative's configurations, and both flows through global placement side by side with their checks and equivalence (about 14 minutes) |
 | `make final` | Release 1.0's layout: synthesis through routing, the hold ECO, fill and GDS, with the pictures (a few minutes) |
 | `make eco1` | ECO 1 on release 1.0's layout: the patched copy, its synthesis, and the cone, place, route, repair and final steps, with the GDS and `runs/eco1.png` |
 | `make eco2` | ECO 2 on release 1.1's layout: the patch, route, repair and final steps, with the GDS, the corridor check and `runs/eco2.png` |
