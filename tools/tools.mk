@@ -21,6 +21,11 @@ export CTS_TOOL_ARGS CTS_MACRO_TOOL_ARGS
 ECO_REPAIR_TOOL_ARGS = -skip_cell_moves
 export ECO_REPAIR_TOOL_ARGS
 
+# Delay writer options beyond OpenROAD's: the timer leaves the flops' set and reset arcs out, and the writer
+# gives them 0 unless it is told to work them out for the file
+SDF_TOOL_ARGS = -compute_unused_arcs
+export SDF_TOOL_ARGS
+
 # Router commands beyond OpenROAD's, as procedures that the layout scripts call
 export LAYOUT_HOOKS = tools/layout_hooks.tcl
 
@@ -33,3 +38,6 @@ REQUIRED_TOOLS = signoff $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE) open
 check-tools:
 	@for tool in $(REQUIRED_TOOLS); do command -v $$tool >/dev/null || { echo "check-tools: missing $$tool"; exit 1; }; done
 	@echo "check-tools: all present"
+
+# The layout tool's noise estimate and its repair setting, as procedures that the layout scripts call
+export NOISE_HOOKS = tools/noise_hooks.tcl
