@@ -107,13 +107,15 @@ $(FLOW_DIR)/final/$(DESIGN_NAME).gds: $(FLOW_DIR)/final/gds.sha
 	  || { tail -20 $(FLOW_DIR)/final/gds.log; rm -f $@; exit 1; }
 	@grep -h "^gds: wrote" $(FLOW_DIR)/final/gds.log
 
-# Hand-off views: GDS, abstract, timing views and parasitics per corner, netlist, constraints per mode.
-# The parasitics and timing views come from the sign-off run that judged the layout, with its Liberty.
+# Hand-off views: GDS, abstract, netlist, constraints and timing views per mode, parasitics and delays per corner.
+# The parasitics, timing views and delays come from the sign-off run that judged the layout, with its Liberty.
 # Each set of views is one layout with its sign-off run, in a folder of its own under VIEWS_DIR.
 SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)
 VIEWS_DIR ?= build/views
 VIEW_SETS ?= eco2 compact
 
+# Each set names its layout's flow folder and stage and its sign-off run, and handoff.mk names its sign-off
+# configuration. A set is built once its name is in VIEW_SETS.
 # Release 1.2, the layout after ECO 2
 VIEW_FLOW_eco2 = $(FLOW_DIR)
 VIEW_STAGE_eco2 = eco2_final
@@ -124,31 +126,62 @@ VIEW_FLOW_compact = build/compact/flow
 VIEW_STAGE_compact = final
 VIEW_SIGNOFF_DIR_compact = build/signoff/$(DESIGN_NAME)-compact
 
+# Release 1.4, ECO 3 on each product
+VIEW_FLOW_eco3 = $(FLOW_DIR)
+VIEW_STAGE_eco3 = eco3_final
+VIEW_SIGNOFF_DIR_eco3 = build/signoff/$(DESIGN_NAME)-eco3
+VIEW_FLOW_compact_eco3 = build/compact/flow
+VIEW_STAGE_compact_eco3 = eco3_final
+VIEW_SIGNOFF_DIR_compact_eco3 = build/signoff/$(DESIGN_NAME)-compact-eco3
+
 VIEW_CORNERS = slow typ fast
 VIEW_CORNER_slow = slow_1p08V_125C
 VIEW_CORNER_typ = typ_1p20V_25C
 VIEW_CORNER_fast = fast_1p32V_m40C
-VIEW_NAMES = $(addprefix $(DESIGN_NAME),.gds .lef .v _func.sdc _shift.sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+VIEW_MODES = func shift
+VIEW_SDC_func = $(SDC_FILE)
+VIEW_SDC_shift = $(SHIFT_SDC_FILE)
+
+# A timing view is DESIGN_CORNER.lib in the functional mode, as in release 1.3, and DESIGN_MODE_CORNER.lib in another
+view_name = $(if $(filter func,$(1)),$(2),$(1)_$(2))
+view_libs = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),_$(call view_name,$(mode),$(corner)).lib))
+VIEW_NAMES = $(addprefix $(DESIGN_NAME),.gds .lef .v $(addsuffix .sdc,$(addprefix _,$(VIEW_MODES))) $(view_libs) \
+               $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).sdf))
 view_dir = $(VIEWS_DIR)/$(DESIGN_NAME)-$(1)
 view_files = $(addprefix $(call view_dir,$(1))/,$(VIEW_NAMES))
 view_layout = $(VIEW_FLOW_$(1))/$(VIEW_STAGE_$(1))/$(DESIGN_NAME)
-view_spefs = $(foreach corner,$(VIEW_CORNERS),$(VIEW_SIGNOFF_DIR_$(1))/parasitics/$(VIEW_CORNER_$(corner)).spef)
+view_spef = $(VIEW_SIGNOFF_DIR_$(1))/parasitics/$(VIEW_CORNER_$(2)).spef
+view_spefs = $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(1),$(corner)))
 
-.PHONY: $(addprefix views-,$(VIEW_SETS))
+# Layout session of one timing view: set, mode, corner
+define timing_view
+VIEWS_DIR=$(call view_dir,$(1)) FLOW_DIR=$(VIEW_FLOW_$(1)) FLOW_INPUT=$(VIEW_STAGE_$(1)) VIEW_MODE=$(2) VIEW_CORNER=$(3) \
+  VIEW_SPEF=$(call view_spef,$(1),$(3)) $(LAYOUT_RUN) flow/timing_model.tcl > $(call view_dir,$(1))/timing_model_$(call view_name,$(2),$(3)).log 2>&1 \
+  || { tail -20 $(call view_dir,$(1))/timing_model_$(call view_name,$(2),$(3)).log; exit 1; }
+endef
+
+.PHONY: $(addprefix views-,$(VIEW_SETS)) $(addprefix sdf-,$(VIEW_SETS))
 views: $(addprefix views-,$(VIEW_SETS))
 
 # Rules for the views of one set
 define view_set
 views-$(1): $(call view_files,$(1))
+sdf-$(1): $(foreach corner,$(VIEW_CORNERS),$(call view_dir,$(1))/$(DESIGN_NAME)_$(corner).sdf)
 
 $(call view_dir,$(1))/inputs.sha: $(call view_layout,$(1)).odb FORCE
 	@for spef in $(call view_spefs,$(1)); do test -f $$$$spef || { echo "views: $$$$spef is missing: run make signoff first"; exit 1; }; done
 	$$(call refresh_stamp,$(call view_layout,$(1)).odb $(call view_spefs,$(1)) flow/views.tcl flow/timing_model.tcl \
-	  flow/view_tables.tcl flow/setup_corners.tcl $$(SDC_FILE) $$(SHIFT_SDC_FILE),$$(VIEW_SETTINGS))
+	  flow/view_tables.tcl flow/sdf.tcl flow/setup_corners.tcl $$(SDC_FILE) $$(SHIFT_SDC_FILE),$$(VIEW_SETTINGS) SDF_TOOL_ARGS)
 
-$(call view_dir,$(1))/$(DESIGN_NAME).gds: $(call view_layout,$(1)).gds
-	@mkdir -p $$(@D)
-	@cp $$< $$@
+# Merge the GDS again from the layout's DEF, since the layout's own may carry time stamps
+$(call view_dir,$(1))/gds.sha: $(call view_layout,$(1)).odb FORCE
+	$$(call refresh_stamp,$(call view_layout,$(1)).def flow/gds.py,$$(GDS_SETTINGS))
+
+$(call view_dir,$(1))/$(DESIGN_NAME).gds: $(call view_dir,$(1))/gds.sha
+	@$$(KLAYOUT) -zz -r flow/gds.py -rd def=$(call view_layout,$(1)).def -rd gds=$$@ -rd tech=$$(LYT_FILE) \
+	  -rd lefs="$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)" -rd cells="$$(GDS_FILES)" > $(call view_dir,$(1))/gds.log 2>&1 \
+	  || { tail -20 $(call view_dir,$(1))/gds.log; rm -f $$@; exit 1; }
+	@grep -h "^gds: wrote" $(call view_dir,$(1))/gds.log
 
 $(call view_dir,$(1))/$(DESIGN_NAME).v: $(call view_dir,$(1))/inputs.sha
 	@cp $(call view_layout,$(1)).v $$@
@@ -161,16 +194,31 @@ $(addprefix $(call view_dir,$(1))/$(DESIGN_NAME),.lef _func.sdc _shift.sdc) &: $
 	  > $(call view_dir,$(1))/views.log 2>&1 || { tail -20 $(call view_dir,$(1))/views.log; exit 1; }
 	@grep -h "^views:" $(call view_dir,$(1))/views.log
 
-# The timing views are written one corner a session, from constraints without the ports' driving cells.
-# The writer's model stays beside each view as DESIGN_CORNER_model.lib.
-$(call view_dir,$(1))/func_undriven.sdc: $(call view_dir,$(1))/inputs.sha
-	@grep -v "^set_driving_cell" $$(SDC_FILE) > $$@
+# The timing views are written one mode and corner a session, from constraints without the ports' driving
+# cells. The writer's model stays beside each view as its name with _model added.
+$(call view_dir,$(1))/%_undriven.sdc: $(call view_dir,$(1))/inputs.sha
+	@grep -v "^set_driving_cell" $$(VIEW_SDC_$$*) > $$@
 
-$(call view_dir,$(1))/$(DESIGN_NAME)_%.lib: $(call view_dir,$(1))/inputs.sha $(call view_dir,$(1))/func_undriven.sdc
-	@VIEWS_DIR=$(call view_dir,$(1)) FLOW_DIR=$(VIEW_FLOW_$(1)) FLOW_INPUT=$(VIEW_STAGE_$(1)) VIEW_CORNER=$$* \
-	  VIEW_SPEF=$(VIEW_SIGNOFF_DIR_$(1))/parasitics/$$(VIEW_CORNER_$$*).spef $$(LAYOUT_RUN) flow/timing_model.tcl \
-	  > $(call view_dir,$(1))/timing_model_$$*.log 2>&1 || { tail -20 $(call view_dir,$(1))/timing_model_$$*.log; exit 1; }
+$(foreach corner,$(VIEW_CORNERS),$(call view_dir,$(1))/$(DESIGN_NAME)_$(corner).lib): $(call view_dir,$(1))/$(DESIGN_NAME)_%.lib: \
+  $(call view_dir,$(1))/inputs.sha $(call view_dir,$(1))/func_undriven.sdc
+	@$$(call timing_view,$(1),func,$$*)
 	@grep -h "^views:" $(call view_dir,$(1))/timing_model_$$*.log
+
+$(foreach corner,$(VIEW_CORNERS),$(call view_dir,$(1))/$(DESIGN_NAME)_shift_$(corner).lib): $(call view_dir,$(1))/$(DESIGN_NAME)_shift_%.lib: \
+  $(call view_dir,$(1))/inputs.sha $(call view_dir,$(1))/shift_undriven.sdc
+	@$$(call timing_view,$(1),shift,$$*)
+	@grep -h "^views:" $(call view_dir,$(1))/timing_model_shift_$$*.log
+
+# The delays are written one corner a session, with the ports driven and loaded as the sign-off does
+$(call view_dir,$(1))/sdf_ports.sdc: $(call view_dir,$(1))/inputs.sha
+	@grep -E "^set_(driving_cell|load) " $$(SDC_FILE) > $$@
+
+$(foreach corner,$(VIEW_CORNERS),$(call view_dir,$(1))/$(DESIGN_NAME)_$(corner).sdf): $(call view_dir,$(1))/$(DESIGN_NAME)_%.sdf: \
+  $(call view_dir,$(1))/inputs.sha $(call view_dir,$(1))/sdf_ports.sdc
+	@VIEWS_DIR=$(call view_dir,$(1)) FLOW_DIR=$(VIEW_FLOW_$(1)) FLOW_INPUT=$(VIEW_STAGE_$(1)) VIEW_CORNER=$$* \
+	  VIEW_SPEF=$$(call view_spef,$(1),$$*) SDF_PORTS=$(call view_dir,$(1))/sdf_ports.sdc VIEW_SDF=$$@ $$(LAYOUT_RUN) flow/sdf.tcl \
+	  > $(call view_dir,$(1))/sdf_$$*.log 2>&1 || { tail -20 $(call view_dir,$(1))/sdf_$$*.log; exit 1; }
+	@grep -h "^views:" $(call view_dir,$(1))/sdf_$$*.log
 
 # Give the table step a slow model in which one output bears a name that the layout lacks. The step must
 # refuse it, naming that pin.
@@ -181,15 +229,38 @@ check-view-tables-$(1): $(call view_dir,$(1))/$(DESIGN_NAME)_slow.lib
 	@cp $(call view_dir,$(1))/func_undriven.sdc $(call view_dir,$(1))/check/
 	@sed 's/pin("$$(VIEW_CHECK_PIN)")/pin("$$(VIEW_CHECK_PIN)_absent")/' $(call view_dir,$(1))/$(DESIGN_NAME)_slow_model.lib \
 	  > $(call view_dir,$(1))/check/model.lib
-	@if VIEWS_DIR=$(call view_dir,$(1))/check FLOW_DIR=$(VIEW_FLOW_$(1)) FLOW_INPUT=$(VIEW_STAGE_$(1)) VIEW_CORNER=slow \
-	  VIEW_SPEF=$(VIEW_SIGNOFF_DIR_$(1))/parasitics/$(VIEW_CORNER_slow).spef VIEW_MODEL=$(call view_dir,$(1))/check/model.lib \
+	@if VIEWS_DIR=$(call view_dir,$(1))/check FLOW_DIR=$(VIEW_FLOW_$(1)) FLOW_INPUT=$(VIEW_STAGE_$(1)) VIEW_MODE=func VIEW_CORNER=slow \
+	  VIEW_SPEF=$(call view_spef,$(1),slow) VIEW_MODEL=$(call view_dir,$(1))/check/model.lib \
 	  $$(LAYOUT_RUN) flow/timing_model.tcl > $(call view_dir,$(1))/check/timing_model.log 2>&1; then \
 	  echo "views check: FAIL, the table step took a model with $$(VIEW_CHECK_PIN)_absent"; exit 1; fi
 	@grep -F "$$(VIEW_CHECK_PIN)_absent, a pin of" $(call view_dir,$(1))/check/timing_model.log | grep -q "is no port of the layout" \
 	  || { echo "views check: FAIL, the table step stopped for another reason"; tail -5 $(call view_dir,$(1))/check/timing_model.log; exit 1; }
 	@echo "views check: the table step refused a model whose output $$(VIEW_CHECK_PIN)_absent the layout lacks"
+
+# Read the views back against the sign-off run's port timing, in every mode and corner
+.PHONY: readback-$(1) check-readback-$(1)
+readback-$(1): $(addprefix $(call view_dir,$(1))/$(DESIGN_NAME),.lef .v $(view_libs))
+	@set -o pipefail; python3 flow/handoff_readback.py --views $(call view_dir,$(1)) --run $(VIEW_SIGNOFF_DIR_$(1)) \
+	  --design $(DESIGN_NAME) --modes $(VIEW_MODES) --tech-lef $$(TECH_LEF) --driver-libs '$$(HANDOFF_DRIVER_LIBS)' \
+	  --tolerance $$(HANDOFF_TOLERANCE) --openroad $$(OPENROAD) --threads $$(THREADS) --work $(call view_dir,$(1))/readback \
+	  | tee $(call view_dir,$(1))/readback.log
+
+# Read back a slow shift view whose late arcs to one output are later by twice the tolerance. The read-back
+# must fail on that output.
+check-readback-$(1): $(addprefix $(call view_dir,$(1))/$(DESIGN_NAME),.lef .v _shift_slow.lib)
+	@rm -rf $(call view_dir,$(1))/check_readback
+	@if python3 flow/handoff_readback.py --views $(call view_dir,$(1)) --run $(VIEW_SIGNOFF_DIR_$(1)) --design $(DESIGN_NAME) \
+	  --modes shift --corners slow --parts timing --tech-lef $$(TECH_LEF) --driver-libs '$$(HANDOFF_DRIVER_LIBS)' \
+	  --tolerance $$(HANDOFF_TOLERANCE) --openroad $$(OPENROAD) --threads $$(THREADS) --delay-arc '$$(READBACK_CHECK_PIN)' \
+	  --work $(call view_dir,$(1))/check_readback > $(call view_dir,$(1))/check_readback.log 2>&1; then \
+	  echo "read-back check: FAIL, the read-back passed a view with $$(READBACK_CHECK_PIN) delayed"; exit 1; fi
+	@grep -F " $$(READBACK_CHECK_PIN) " $(call view_dir,$(1))/check_readback.log | grep "MISMATCH" \
+	  || { echo "read-back check: FAIL, the read-back failed for another reason"; tail -5 $(call view_dir,$(1))/check_readback.log; exit 1; }
+	@grep -h "delayed\|FAIL:" $(call view_dir,$(1))/check_readback.log
+	@echo "read-back check: the read-back refused a shift view whose arcs to $$(READBACK_CHECK_PIN) are late"
 endef
 VIEW_CHECK_PIN ?= pkt_valid
+READBACK_CHECK_PIN ?= scan_out[0]
 $(foreach set,$(VIEW_SETS),$(eval $(call view_set,$(set))))
 
 # Picture of the routed layout

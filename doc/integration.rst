@@ -118,8 +118,8 @@ From a clean checkout, ``make signoff`` builds release 1.0's layout from synthes
 ECO 1 and ECO 2 to it, builds the compact derivative, and signs off the four layouts, and ``make
 handoff`` then writes release 1.2's hand-off set into ``build/handoff/wellfleet_fec-eco2/`` from
 ECO 2's sign-off run, and the derivative's into ``build/handoff/wellfleet_fec-compact/``, and reads
-each set's views back. The timing views and parasitics are those of the sign-off runs, so ``make
-views`` alone also needs them.
+each set's views back in both modes. The timing views, parasitics and delays are those of the
+sign-off runs, so ``make views`` alone also needs them.
 
 .. list-table::
    :header-rows: 1
@@ -127,21 +127,27 @@ views`` alone also needs them.
    * - File
      - Contents
    * - ``wellfleet_fec.gds``
-     - Layout, kit cells and SRAMs merged, no metal fill
+     - Layout, kit cells and SRAMs merged, no metal fill, no time stamps
    * - ``wellfleet_fec.lef``
      - Abstract with pins and obstructions
    * - ``wellfleet_fec_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing views of the functional mode, one corner a session, written from constraints
        without the port drivers
+   * - ``wellfleet_fec_shift_slow.lib``, ``_shift_typ.lib``, ``_shift_fast.lib``
+     - Timing views of the scan shift mode, written the same way from the shift constraints
    * - ``wellfleet_fec.v``
      - Final netlist with scan, without fill cells
    * - ``wellfleet_fec_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - Parasitics of the final layout
+   * - ``wellfleet_fec_slow.sdf``, ``_typ.sdf``, ``_fast.sdf``
+     - Delays and timing checks of the final netlist for timed simulation, one corner a file
    * - ``wellfleet_fec_func.sdc``, ``wellfleet_fec_shift.sdc``
      - Constraints of the two modes
    * - ``power/``
      - Static drop, tap currents and strap and via currents of each rail, at peak and at 1.25
        times peak
+   * - ``manifest.txt``
+     - SHA-256 sum of every other file of the set, the read-back's own files included
 
 The timing views give the clock-to-output arcs at their nominal delay and the setup and hold
 arcs with the block's 5% derates already in them, so apply the chip's own derates to the
@@ -153,6 +159,62 @@ the typical and 2.5 ps at the fast one, and where a view gives an input more sla
 the typical and 2.3 ps at the fast one, and optimistic inputs within 3.4 ps. Where a view gives an
 input less slack, the difference reaches 27 ps on release 1.2's ``cell_valid`` hold at the slow
 corner against that port's own worst path, and 15 ps on the derivative, which is on the safe side.
+
+The shift views time the block as the tester runs it, with both clocks at 40 ns in phase and
+``scan_en``, ``test_mode``, ``rst_n`` and ``cfg_rst_n`` held at 1, so these four pins carry no arcs
+there. Their output tables are timed again as in the functional views. ``make readback-eco2`` and
+``make readback-compact`` read both modes of a set's views back against its sign-off run with the
+same 5 ps tolerance. In the shift mode they gave these largest differences, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Ports
+     - Slow
+     - Typical
+     - Fast
+   * - Release 1.2
+     - Outputs
+     - 3.7
+     - 3.6
+     - 2.5
+   * - Release 1.2
+     - Inputs where the view gives more slack
+     - 2.8
+     - 2.5
+     - 1.9
+   * - Derivative
+     - Outputs
+     - 4.1
+     - 3.5
+     - 2.3
+   * - Derivative
+     - Inputs where the view gives more slack
+     - 3.4
+     - 2.6
+     - 1.8
+
+Each SDF file holds one corner's cell and interconnect delays, written by the layout tool from the
+sign-off run's Liberty and parasitics with the ports driven and loaded as the sign-off drives
+them. No clock or case analysis is set when it is written, so the arcs of both modes are in it,
+and the flip-flops' set and reset arcs, which static timing leaves out, are worked out for the
+file. The minimum and maximum of a file differ only by the slews that reach each pin, and its
+typical value lies between them. The block's 5% derates are not in it. Take the slow file's
+maximum delays for a late run and the fast file's minimum delays for an early one. The file also
+gives the cells' and SRAMs' setup, hold, recovery, removal and width checks. Names use ``/`` as the
+divider, because the flat netlist's instance names contain dots, which the file escapes (as in
+``u_ack_reset_sync\.first_stage\$_DFF_PN0_``). Delays have four decimals in ns, so the simulator
+rounds them to its own precision. Each file is about 27 MB. To build the delays of one set alone,
+run ``make sdf-eco2``, or name one file::
+
+    make build/views/wellfleet_fec-eco2/wellfleet_fec_slow.sdf
+
+The GDS of a set is merged again from the layout's DEF without time stamps, so two builds of one
+layout give the same bytes. Check a received set with ``sha256sum -c manifest.txt`` in its folder.
+The hand-off step checks that the set's GDS is the layout that the sign-off run judged, byte for
+byte or, where that layout's own GDS was written with time stamps before release 1.4, record for
+record apart from them.
 
 The kit ships nominal extraction rules only, so the slow and fast parasitics scale its nominal
 capacitance by +12% and -12%, as the sign-off command does. The density rules were not run,

@@ -41,5 +41,9 @@ if missing:
     print(f"gds: no layout for {len(missing)} cells: {' '.join(missing[:20])}")
     sys.exit(1)
 
-layout.write(gds)
+# Write no time stamps, so that two merges of one layout give the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(gds, save_options)
 print(f"gds: wrote {gds}, {len(replaced)} cells from the kit")

@@ -82,6 +82,54 @@ def liberty_pins(path):
     return pins
 
 
+def view_name(design, mode, role):
+    """A timing view's library name: DESIGN_CORNER in the functional mode, DESIGN_MODE_CORNER in another."""
+    return f"{design}_{role}" if mode == "func" else f"{design}_{mode}_{role}"
+
+
+def closing_brace(text, start):
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index
+    raise Miss("braces do not balance")
+
+
+def delayed_copy(path, pin, delay, out):
+    """A copy of a timing view whose late arcs to one output are later by delay ns, a bad view for the read-back."""
+    text = open(path, errors="replace").read()
+    found = re.search(r'\bpin\s*\(\s*"?%s"?\s*\)\s*\{' % re.escape(pin), text)
+    if not found:
+        raise Miss(f"{path} has no pin {pin}")
+    end = closing_brace(text, found.end() - 1)
+    parts = [text[:found.end()]]
+    at = found.end()
+    changed = 0
+    for group in re.finditer(r"\btiming\s*\(\s*\)\s*\{", text[:end]):
+        if group.start() < at:
+            continue
+        stop = closing_brace(text, group.end() - 1)
+        body = text[group.start():stop]
+        if "sdf_cond" not in body and re.search(r"timing_type\s*:\s*(rising|falling)_edge", body):
+            body = re.sub(r"((?:cell_rise|cell_fall)\s*\(\w*\)\s*\{\s*values\s*\()([^;]*)",
+                          lambda table: table.group(1) + re.sub(r"-?\d+\.\d+(?:[eE][-+]?\d+)?",
+                                                                lambda number: f"{float(number.group()) + delay:.5f}",
+                                                                table.group(2)), body)
+            changed += 1
+        parts += [text[at:group.start()], body]
+        at = stop
+    if not changed:
+        raise Miss(f"{path} has no late clock-to-output group of {pin}")
+    parts.append(text[at:])
+    with open(out, "w") as stream:
+        stream.write("".join(parts))
+    return changed
+
+
 def edge_of(box, width, height):
     touched = set()
     if abs(box[0]) <= EDGE_SLACK_UM:
@@ -171,8 +219,10 @@ def check_pins(args, work):
     lef_ports = {name: kind[0].lower() for name, kind in kinds.items() if kind[1] not in ("POWER", "GROUND")}
     _, ports, _ = netlist_ports(args.netlist)
     views = {"netlist": ports}
-    for role in args.corners:
-        views[f"{role} timing view"] = liberty_pins(os.path.join(args.views, f"{args.design}_{role}.lib"))
+    for mode in args.modes:
+        for role in args.corners:
+            path = os.path.join(args.views, f"{view_name(args.design, mode, role)}.lib")
+            views[f"{mode} {role} timing view"] = liberty_pins(path)
     for label, found in views.items():
         items += 1
         missing = sorted(set(lef_ports) - set(found))
@@ -187,28 +237,31 @@ def check_pins(args, work):
             say(f"ports of the {label}: the same {len(found)} with the same directions as the abstract: ok")
 
     # Each timing view at its own corner, as the run names that corner
-    for role in args.corners:
-        items += 1
-        path = os.path.join(args.views, f"{args.design}_{role}.lib")
-        corner = os.path.basename(handoff_run.corner_folder(args.run, "func", role))
-        named = re.match(r"[a-z]+_(\d+)p(\d+)V_(m?)(\d+)C$", corner)
-        header = open(path, errors="replace").read(20000)
-        library = re.search(r"^\s*library\s*\(\s*\"?([^\")]+)", header, re.M)
-        voltage = re.search(r"^\s*nom_voltage\s*:\s*([-0-9.]+)", header, re.M)
-        temperature = re.search(r"^\s*nom_temperature\s*:\s*([-0-9.]+)", header, re.M)
-        if not (named and library and voltage and temperature):
-            failures.append(f"{path}: cannot read its library name and corner, or the corner {corner}")
-            say(f"{role} timing view: library name or corner unreadable: FAIL")
-            continue
-        volts = float(f"{named.group(1)}.{named.group(2)}")
-        degrees = float(named.group(4)) * (-1 if named.group(3) else 1)
-        found = f"library {library.group(1)} at {float(voltage.group(1)):g} V, {float(temperature.group(1)):g} C"
-        if library.group(1) != f"{args.design}_{role}" or abs(float(voltage.group(1)) - volts) > 1e-6 \
-                or abs(float(temperature.group(1)) - degrees) > 1e-6:
-            failures.append(f"{path} is {found}, not {args.design}_{role} at the run's {corner}")
-            say(f"{role} timing view: {found}, the run's corner is {corner}: FAIL")
-        else:
-            say(f"{role} timing view: {found}, as the run's {corner}: ok")
+    for mode in args.modes:
+        for role in args.corners:
+            items += 1
+            name = view_name(args.design, mode, role)
+            path = os.path.join(args.views, f"{name}.lib")
+            corner = os.path.basename(handoff_run.corner_folder(args.run, mode, role))
+            named = re.match(r"[a-z]+_(\d+)p(\d+)V_(m?)(\d+)C$", corner)
+            header = open(path, errors="replace").read(20000)
+            library = re.search(r"^\s*library\s*\(\s*\"?([^\")]+)", header, re.M)
+            voltage = re.search(r"^\s*nom_voltage\s*:\s*([-0-9.]+)", header, re.M)
+            temperature = re.search(r"^\s*nom_temperature\s*:\s*([-0-9.]+)", header, re.M)
+            label = f"{mode} {role} timing view"
+            if not (named and library and voltage and temperature):
+                failures.append(f"{path}: cannot read its library name and corner, or the corner {corner}")
+                say(f"{label}: library name or corner unreadable: FAIL")
+                continue
+            volts = float(f"{named.group(1)}.{named.group(2)}")
+            degrees = float(named.group(4)) * (-1 if named.group(3) else 1)
+            found = f"library {library.group(1)} at {float(voltage.group(1)):g} V, {float(temperature.group(1)):g} C"
+            if library.group(1) != name or abs(float(voltage.group(1)) - volts) > 1e-6 \
+                    or abs(float(temperature.group(1)) - degrees) > 1e-6:
+                failures.append(f"{path} is {found}, not {name} at the run's {corner}")
+                say(f"{label}: {found}, the run's corner is {corner}: FAIL")
+            else:
+                say(f"{label}: {found}, as the run's {corner}: ok")
     return items, failures
 
 
@@ -299,37 +352,43 @@ def check_timing(args, work):
     wrapper_path = os.path.join(work, "context.v")
     wrapper(wrapper_path, args.design, buses)
     failures = []
-    counts = collections.Counter()
+    counts = collections.defaultdict(collections.Counter)
     worst = collections.defaultdict(dict)
     say("port timing: each line gives the run's worst slack through the port and the view's slack in the same port "
         "context, in ns. A difference in slack is the view's delay or check value off by as much, the other way.")
-    for role in args.corners:
-        folder = handoff_run.corner_folder(args.run, "func", role)
+    for mode, role in [(mode, role) for mode in args.modes for role in args.corners]:
+        folder = handoff_run.corner_folder(args.run, mode, role)
         corner = os.path.basename(folder)
         references, slacks = read_facts(folder)
-        sdc = os.path.join(work, f"context_{role}.sdc")
+        name = view_name(args.design, mode, role)
+        sdc = os.path.join(work, f"context_{name}.sdc")
         converted, exempt, early, late = context_constraints(folder, references, sdc)
-        say(f"{role}: context from {folder}/effective.sdc, {sum(converted.values())} port delays referred to "
+        say(f"{mode} {role}: context from {folder}/effective.sdc, {sum(converted.values())} port delays referred to "
             + ", ".join(f"{clock} at {references[clock][1]:.6f} ns midway" for clock in sorted(converted))
             + f", derates {early:g} and {late:g}")
 
         # Time the view in that context
-        lib = os.path.join(args.views, f"{args.design}_{role}.lib")
+        lib = os.path.join(args.views, f"{name}.lib")
+        if args.delay_arc:
+            copy = os.path.join(work, f"{name}_delayed.lib")
+            groups = delayed_copy(lib, args.delay_arc, 2 * args.tolerance, copy)
+            say(f"{mode} {role}: {groups} late groups of {args.delay_arc} delayed by {2000 * args.tolerance:g} ps in {copy}")
+            lib = copy
         drivers = [path.replace("{corner}", corner) for path in args.driver_libs]
         for path in drivers:
             if not os.path.isfile(path):
                 raise Miss(f"{path} is missing")
-        result = os.path.join(work, f"context_{role}.tsv")
+        result = os.path.join(work, f"context_{name}.tsv")
         run_tool([args.openroad, "-no_init", "-no_splash", "-exit", "-threads", str(args.threads),
                   os.path.join(HERE, "handoff_context.tcl")],
                  {"TECH_LEF": args.tech_lef, "HANDOFF_LEF": args.lef, "HANDOFF_LIB": lib,
                   "HANDOFF_DRIVER_LIBS": " ".join(drivers), "HANDOFF_WRAPPER": wrapper_path, "HANDOFF_SDC": sdc,
-                  "HANDOFF_OUT": result}, os.path.join(work, f"context_{role}.log"))
+                  "HANDOFF_OUT": result}, os.path.join(work, f"context_{name}.log"))
         view = {}
         for number, line in enumerate(open(result), 1):
             try:
-                side, name, _, slack = line.rstrip("\n").split("\t")
-                view[side, name] = None if slack == "none" else float(slack)
+                side, port, _, slack = line.rstrip("\n").split("\t")
+                view[side, port] = None if slack == "none" else float(slack)
             except ValueError:
                 raise Miss(f"{result} line {number} cannot be read: {line.strip()}")
 
@@ -346,42 +405,42 @@ def check_timing(args, work):
                 figures[side, start] = min(figures.get((side, start), math.inf), slack)
 
         # Compare port by port
-        for name in sorted(ports):
+        for port in sorted(ports):
             for side in ("max", "min"):
                 check = "setup" if side == "max" else "hold"
-                label = f"{role:<4} {name:<14} {ports[name]:<6} {check:<5}"
-                key = (side, name)
-                if name in exempt or key in other:
-                    counts["exception"] += 1
+                label = f"{mode:<5} {role:<4} {port:<14} {ports[port]:<6} {check:<5}"
+                key = (side, port)
+                if port in exempt or key in other:
+                    counts[mode]["exception"] += 1
                     say(f"{label} not compared: the run times it by set_max_delay -ignore_clock_latency, which no "
                         f"timing view can hold")
                     continue
                 if key not in figures:
-                    counts["no figure"] += 1
+                    counts[mode]["no figure"] += 1
                     shown = "no path" if view.get(key) is None else f"{view[key]:.6f}"
                     say(f"{label} not compared: the run gives no figure for it (view {shown})")
                     continue
                 if view.get(key) is None:
-                    counts["mismatch"] += 1
-                    failures.append(f"{role} {name} {check}: the run gives {figures[key]:.6f} ns, the view no path")
+                    counts[mode]["mismatch"] += 1
+                    failures.append(f"{mode} {role} {port} {check}: the run gives {figures[key]:.6f} ns, the view no path")
                     say(f"{label} sign-off {figures[key]:10.6f}  view    no path  MISMATCH")
                     continue
                 difference = view[key] - figures[key]
                 within = abs(difference) <= args.tolerance
-                if ports[name] == "output":
+                if ports[port] == "output":
                     group = "outputs, either way"
-                    worst[group][role] = max(worst[group].get(role, 0.0), abs(difference))
+                    worst[mode, group][role] = max(worst[mode, group].get(role, 0.0), abs(difference))
                     outcome = "matched" if within else "mismatch"
                 else:
                     # The run keeps each endpoint's worst path only, so a port's own worst path can lie lower
-                    worst["inputs, view above"][role] = max(worst["inputs, view above"].get(role, 0.0), difference)
-                    worst["inputs, view below"][role] = min(worst["inputs, view below"].get(role, 0.0), difference)
+                    worst[mode, "inputs, view above"][role] = max(worst[mode, "inputs, view above"].get(role, 0.0), difference)
+                    worst[mode, "inputs, view below"][role] = min(worst[mode, "inputs, view below"].get(role, 0.0), difference)
                     outcome = "matched" if within else "lower" if difference < 0 else "mismatch"
-                counts[outcome] += 1
+                counts[mode][outcome] += 1
                 verdict = {"matched": "ok", "lower": "lower, as the run keeps endpoints' worst paths only",
-                           "mismatch": "MISMATCH" if ports[name] == "output" else "MISMATCH, view optimistic"}[outcome]
+                           "mismatch": "MISMATCH" if ports[port] == "output" else "MISMATCH, view optimistic"}[outcome]
                 if outcome == "mismatch":
-                    failures.append(f"{role} {name} {check}: view {view[key]:.6f} ns, sign-off {figures[key]:.6f} ns")
+                    failures.append(f"{mode} {role} {port} {check}: view {view[key]:.6f} ns, sign-off {figures[key]:.6f} ns")
                 say(f"{label} sign-off {figures[key]:10.6f}  view {view[key]:10.6f}  difference {difference:+.6f}  "
                     f"{verdict}")
     return counts, worst, failures
@@ -397,6 +456,7 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--driver-libs", nargs="+", required=True,
                         help="Liberty of the port drivers, {corner} standing for the run's corner name")
+    parser.add_argument("--modes", nargs="+", choices=["func", "shift"], default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=handoff_run.CORNER_ROLES)
     parser.add_argument("--taps", type=int, default=5)
     parser.add_argument("--tolerance", type=float, required=True, help="ns")
@@ -404,6 +464,9 @@ def main():
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", 4)))
     parser.add_argument("--parts", nargs="+", choices=["pins", "timing"], default=["pins", "timing"])
     parser.add_argument("--work", required=True, help="folder for the read-back's own files")
+    parser.add_argument("--delay-arc", metavar="PIN",
+                        help="time copies of the views whose late arcs to PIN are later by twice the tolerance, "
+                             "to see the read-back fail")
     args = parser.parse_args()
     args.lef = args.lef or os.path.join(args.views, f"{args.design}.lef")
     args.netlist = args.netlist or os.path.join(args.views, f"{args.design}.v")
@@ -421,13 +484,17 @@ def main():
     if "pins" in args.parts:
         say(f"summary: pins and ports, {pin_items} items, {len(pin_failures)} failed")
     if "timing" in args.parts:
-        compared = counts["matched"] + counts["lower"] + counts["mismatch"]
-        say(f"summary: port timing at {', '.join(args.corners)} against {args.run}, tolerance {args.tolerance:g} ns: "
-            f"{compared} compared, {counts['matched']} within it, {counts['lower']} inputs lower than the run's "
-            f"figure, {counts['mismatch']} mismatched; not compared: {counts['no figure']} without a figure in the "
-            f"run, {counts['exception']} under set_max_delay -ignore_clock_latency")
-        for group, values in worst.items():
-            say(f"summary: largest difference, {group}: " + ", ".join(f"{role} {value:+.6f} ns" for role, value in values.items()))
+        for mode in args.modes:
+            count = counts[mode]
+            compared = count["matched"] + count["lower"] + count["mismatch"]
+            say(f"summary: {mode} mode, port timing at {', '.join(args.corners)} against {args.run}, tolerance "
+                f"{args.tolerance:g} ns: {compared} compared, {count['matched']} within it, {count['lower']} inputs "
+                f"lower than the run's figure, {count['mismatch']} mismatched; not compared: {count['no figure']} "
+                f"without a figure in the run, {count['exception']} under set_max_delay -ignore_clock_latency")
+            for (group_mode, group), values in worst.items():
+                if group_mode == mode:
+                    say(f"summary: {mode} mode, largest difference, {group}: "
+                        + ", ".join(f"{role} {value:+.6f} ns" for role, value in values.items()))
     else:
         say("summary: port timing not compared (--parts)")
     if failures:

@@ -23,6 +23,38 @@ def sha256(path):
     return digest.hexdigest()
 
 
+# GDS records whose data are time stamps alone: BGNLIB and BGNSTR
+STAMP_RECORDS = (0x01, 0x05)
+
+
+def gds_records(path):
+    """Each record of a GDS file as (type, data)."""
+    with open(path, "rb") as stream:
+        data = stream.read()
+    at = 0
+    while at < len(data):
+        if at + 4 > len(data):
+            raise Miss(f"{path} ends inside a record header at byte {at}")
+        length = int.from_bytes(data[at:at + 2], "big")
+        if length < 4 or at + length > len(data):
+            raise Miss(f"{path} has a record of length {length} at byte {at}")
+        yield data[at + 2], data[at + 4:at + length]
+        at += length
+
+
+def stamp_free_difference(path, other):
+    """The first record in which two GDS files differ beyond their time stamps, or None."""
+    ours = gds_records(path)
+    theirs = gds_records(other)
+    for number, (mine, their) in enumerate(zip(ours, theirs), 1):
+        if mine[0] != their[0] or len(mine[1]) != len(their[1]) \
+                or (mine[0] not in STAMP_RECORDS and mine[1] != their[1]):
+            return f"record {number} (type 0x{mine[0]:02x} against 0x{their[0]:02x})"
+    if next(ours, None) is not None or next(theirs, None) is not None:
+        return "the record count"
+    return None
+
+
 def load_report(run):
     path = os.path.join(run, "report.json")
     if not os.path.isfile(path):
@@ -105,10 +137,19 @@ def main():
     if not os.path.isfile(args.gds):
         raise Miss(f"{args.gds} is missing")
     digest = sha256(args.gds)
-    if digest != gds_digest:
-        raise Miss(f"{args.gds} is not the layout that the sign-off run judged ({gds_input} then had sha256 "
-                   f"{gds_digest[:12]}, the hand-off's GDS has {digest[:12]}): run `make signoff` on this layout first")
-    say(f"the hand-off GDS is the layout that the run judged (sha256 {digest[:12]})")
+    if digest == gds_digest:
+        say(f"the hand-off GDS is the layout that the run judged (sha256 {digest[:12]})")
+    else:
+        # A GDS merged with time stamps, as before release 1.4, matches the hand-off's except in them
+        if not os.path.isfile(args.layout_gds) or sha256(args.layout_gds) != gds_digest:
+            raise Miss(f"{args.gds} is not the layout that the sign-off run judged ({gds_input} then had sha256 "
+                       f"{gds_digest[:12]}, the hand-off's GDS has {digest[:12]}): run `make signoff` on this layout first")
+        difference = stamp_free_difference(args.gds, args.layout_gds)
+        if difference:
+            raise Miss(f"{args.gds} differs from {args.layout_gds}, which the sign-off run judged, in {difference}: "
+                       f"run `make signoff` on this layout first")
+        say(f"the hand-off GDS is the layout that the run judged, sha256 {gds_digest[:12]}, but for its time stamps "
+            f"(sha256 {digest[:12]})")
     layout_def = os.path.join(args.run, "layout", "final.def")
     if not os.path.isfile(layout_def) or sha256(layout_def) != def_digest:
         raise Miss(f"{layout_def} is missing or is not the DEF that the run judged ({def_input})")
