@@ -157,6 +157,62 @@ a fanout over 8 or a release later than 3.0 ns after the synchronizer's clock ed
 release 1.1's layout (33 deep, 8.035 ns) and on the fault that puts two leaf buffers' loads on
 one (16 loads).
 
+The own clock-tree check (``signoff/checks/clock_tree.tcl``) and the reset-tree check time each
+corner with the Liberty that sign-off reads. ``make`` passes it to them as
+``VIEW_SLOW_LIB_FILES``, ``VIEW_TYP_LIB_FILES`` and ``VIEW_FAST_LIB_FILES`` from
+``flow/config.mk``, which hold the platform's cell views, the platform's views of the 2048x64,
+1024x16 and 256x64 SRAMs, and the kit's views of the 512x32 and 512x16 SRAMs. A session fails
+when its list is not set or leaves out an SRAM. Up to release 1.3 the checks read the kit's cell
+and SRAM views instead. The kit's cell Liberty (revision 0.1.4) gives each input pin's
+capacitance as a range, whose upper end sets the late arrivals, where the platform's (revision
+0.1.3) gives one value. The insertion delays therefore come 6 to 21 ps earlier at every corner,
+and the reset releases 17 to 27 ps. On the derivative the delay cell on the SRAM clock trunk
+drives an ``sg13g2_inv_16`` whose input spans 0.031 to 0.049 pF in the kit's view, so with the
+platform's view the SRAM clock pins move 70 ps earlier at the slow corner and the skew grows by
+53 ps. Sign-off reads a copy of the platform's SRAM views in which the output bus's
+``max_capacitance`` is rewritten as a plain number. No delay depends on it, and the checks give
+the same figures with that copy. Every check still passes, and with the new Liberty each still
+fails on its fault: the delay cell in a clock leaf gives 0.955 ns of skew on release 1.2's layout,
+and the reset buffer with 16 loads fails the fanout bound. The table gives the main clock at the
+slow corner in the functional mode (the scan shift mode gives the same figures), each entry first
+with the kit's views and then with sign-off's. The reset-tree check runs on release 1.2 and the
+derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 16 18 18
+
+   * - Layout
+     - Insertion (ns)
+     - Skew (ns)
+     - SRAMs ahead (ns)
+     - Reset release (ns)
+     - Reset fanout, depth
+   * - Release 1.0
+     - 2.185 / 2.170
+     - 0.514 / 0.519
+     - 0.283 / 0.283
+     -
+     -
+   * - Release 1.1
+     - 2.185 / 2.169
+     - 0.514 / 0.518
+     - 0.282 / 0.283
+     -
+     -
+   * - Release 1.2
+     - 2.254 / 2.238
+     - 0.515 / 0.520
+     - 0.286 / 0.286
+     - 2.291 / 2.264
+     - 8, 6 / 8, 6
+   * - Derivative (release 1.3)
+     - 2.596 / 2.575
+     - 0.452 / 0.505
+     - 0.306 / 0.354
+     - 2.044 / 2.023
+     - 8, 5 / 8, 5
+
 Compact derivative
 ------------------
 

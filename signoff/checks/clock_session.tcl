@@ -14,12 +14,12 @@ set check_macros [setting CHECK_MACROS {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPS
 set check_modes [setting CHECK_MODES {func=constraints/func.sdc shift=constraints/shift.sdc}]
 set check_corners [setting CHECK_CORNERS {slow typ fast}]
 
-# Corner: cell Liberty, macro Liberty and parasitics names. The SRAMs have no -40 C view, so the fast corner
-# takes their -55 C one.
+# Parasitics name of each corner. A corner's Liberty for the cells and SRAMs is the list that sign-off reads
+# (VIEW_SLOW_LIB_FILES, VIEW_TYP_LIB_FILES or VIEW_FAST_LIB_FILES, which make exports from flow/config.mk).
 array set corner_views {
-  slow {slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C}
-  typ {typ_1p20V_25C typ_1p20V_25C typ_1p20V_25C}
-  fast {fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_m40C}
+  slow slow_1p08V_125C
+  typ typ_1p20V_25C
+  fast fast_1p32V_m40C
 }
 
 # Run one session for each mode and corner, and pass on their output
@@ -63,17 +63,20 @@ proc load_session {label} {
   if {![info exists corner_views($corner)]} {
     error "no views for the corner $corner"
   }
-  lassign $corner_views($corner) cell_view macro_view parasitics_view
+  set parasitics_view $corner_views($corner)
+  set lib_variable VIEW_[string toupper $corner]_LIB_FILES
+  if {![info exists ::env($lib_variable)] || [string trim $::env($lib_variable)] eq ""} {
+    error "$lib_variable is not set, so the $corner corner has no Liberty (run the check from make)"
+  }
   set def [setting CHECK_DEF build/flow/final/wellfleet_fec.def]
   set spef [string map [list %s $parasitics_view] [setting CHECK_SPEF build/signoff/wellfleet_fec/parasitics/%s.spef]]
   set sdc $::env(CHECK_SDC)
 
   # Read the flow's technology LEF, whose via rules the layout's generated vias name
   set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
-  set libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib]
+  set libs $::env($lib_variable)
   foreach macro $check_macros {
     lappend lefs $kit_ref/sg13g2_sram/lef/$macro.lef
-    lappend libs $kit_ref/sg13g2_sram/lib/${macro}_$macro_view.lib
   }
   foreach file [concat $lefs $libs [list $def $spef $sdc]] {
     if {![file isfile $file]} {
@@ -85,6 +88,14 @@ proc load_session {label} {
   }
   foreach lib $libs {
     read_liberty $lib
+  }
+  puts "$label: $::env(CHECK_MODE) $corner: Liberty [join $libs {, }]"
+
+  # Refuse a Liberty list that leaves out a macro, whose clock pins would then go untimed
+  foreach macro $check_macros {
+    if {[sta::find_liberty_cell $macro] eq "NULL"} {
+      error "no Liberty in $lib_variable has the cell $macro"
+    }
   }
   read_def $def
   read_spef $spef
