@@ -307,3 +307,4 @@ include formal.mk
 include eco.mk
 include eco2.mk
 include compact.mk
+include eco3.mk

@@ -86,3 +86,10 @@ SIGNOFF_CONFIG = signoff/wellfleet_fec_compact.toml
 SIGNOFF_DIR = build/signoff/wellfleet_fec-compact
 EXTRA_DRC_CONFIG = signoff/compact_extra_rules.toml
 EXTRA_DRC_DIR = build/compact/extra_drc
+
+# ECO 3
+# The derivative's flow built its reset tree, so ECO 3 starts from its final layout and only cures
+export ECO3_START = final
+export ECO3_REBUILD_TREE = 0
+export ECO3_CORRIDOR_LAYERS =
+ECO3_PICTURE = runs/compact_eco3.png

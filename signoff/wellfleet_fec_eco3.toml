@@ -1,0 +1,146 @@
+# Wellfleet-FEC ECO 3 sign-off configuration: crosstalk cures on the asynchronous nets of release 1.2
+
+include = "signoff/wellfleet_fec.limits.toml"
+name = "wellfleet_fec-eco3"
+design = "build/eco1/design.json"
+patience = 3
+
+# Release 1.1's netlist, and the layout after ECO 3
+[files]
+synth = "build/flow/eco1_synth/wellfleet_fec.v"
+def = "build/flow/eco3_final/wellfleet_fec.def"
+gds = "build/flow/eco3_final/wellfleet_fec.gds"
+
+# Release 1.2's layout. The cures only add buffers and widen spacing, so every old cell keeps its place
+# and the clock tree stays as it was.
+[frozen]
+start = "build/flow/eco2_final/wellfleet_fec.def"
+keep = ["ports", "logic", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopMetal1", "TopVia2", "TopMetal2"]
+reason = "only buffers are added, ahead of set and reset pins and by the timing repair"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# Scan lockup
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "the lockup latch between the clk and cfg_clk parts of scan chain 7 holds data for half a cycle in shift"
+
+# Register-port write data
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]",
+         "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "no register of the map has bits 15 to 7, so those bits of a write are not stored"
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["u_cfg_port.held_wdata[5]"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan chain 7 ends in the cfg_clk domain; scan_out carries chain data only in the shift mode, where both clocks run in phase"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.req_level", "u_registers.ack_level"]
+reason = "request and acknowledge levels of the four-phase register-port handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.held_addr", "u_cfg_port.held_wdata", "u_cfg_port.held_write"]
+reason = "held while the request level is high; the clk side reads them only after its request synchronizer shows the level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.held_rdata"]
+to = ["u_cfg_port.cfg_rdata"]
+reason = "held while the acknowledge level is high; the cfg_clk side loads cfg_rdata only after its acknowledge synchronizer shows the level"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ack_reset_sync.first_stage", "u_ack_reset_sync.second_stage", "u_clk_reset_sync.first_stage", "u_clk_reset_sync.second_stage"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through a reset synchronizer in each domain it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.first_stage", "u_cfg_reset_sync.second_stage"]
+modes = ["func"]
+reason = "cfg_rst_n asserts asynchronously and is released through the cfg_clk domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_to_clk.first_stage"]
+modes = ["func"]
+reason = "cfg_rst_n reaches the clk domain through a two-flop synchronizer on both edges and clears the request side synchronously"
+
+# Power workload
+[power]
+workload = "test=sustained,cases=cases"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+sources.VDD = [["TopMetal2", 189.77, 2705.26], ["TopMetal2", 948.84, 2705.26], ["TopMetal2", 1707.91, 2705.26],
+               ["TopMetal2", 2466.985, 2705.26], ["TopMetal2", 3226.055, 2705.26]]
+sources.VSS = [["TopMetal2", 650.16, 2705.26], ["TopMetal2", 1370.16, 2705.26], ["TopMetal2", 2090.16, 2705.26],
+               ["TopMetal2", 2810.16, 2705.26], ["TopMetal2", 3530.16, 2705.26]]
+
+# Faults
+# A fault's copy of the build holds no sign-off run, so the own checks that read one take the layout's own
+# parasitics instead.
+# The layout of the round before the last cure, with its parasitics, stands in the final layout's place: the
+# estimate named two nets there
+[[fault]]
+name = "last_cure_taken_back"
+build = "for file in wellfleet_fec.def wellfleet_fec_slow.spef wellfleet_fec_fast.spef; do cp build/flow/eco3_patch_route_5/$file build/flow/eco3_final/$file; done"
+needs = ["build/flow/eco3_patch_route_5/wellfleet_fec.def", "build/flow/eco3_patch_route_5/wellfleet_fec_slow.spef",
+         "build/flow/eco3_patch_route_5/wellfleet_fec_fast.spef", "build/flow/eco3_final/wellfleet_fec.def"]
+command = "CHECK_SPEF=build/flow/eco3_final/wellfleet_fec_%c.spef make eco3-own-noise"
+says = "noise: FAIL"
+
+[[fault]]
+name = "overloaded_reset_buffer"
+build = "python3 tests/faults/overloaded_reset_buffer.py build/flow/eco3_final/wellfleet_fec.def"
+needs = ["build/flow/eco3_final/wellfleet_fec.def"]
+command = "CHECK_SPEF= make eco3-own-reset_tree"
+says = "drives 16 loads"
+
+# Own targets
+# No old cell may move
+[[goal]]
+figure = "cells_moved"
+max = 0
