@@ -1,0 +1,215 @@
+#!/usr/bin/env bash
+# Timed gate-level simulation of a routed netlist
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+test_name=${1:?test: traffic or scan}
+corner=${2:?corner: slow or fast}
+mode=${3:-checked}
+netlist=${GLS_NETLIST:?netlist}
+sdf=${GLS_SDF:?SDF of the corner}
+timing=${GLS_TIMING:?clock arrivals of the corner}
+out=${GLS_OUT:?run folder}
+cases=${GLS_CASES:-}
+seed=${GLS_SEED:-1}
+threads=${THREADS:-4}
+label="gls $test_name $corner"
+failures=0
+
+fail() {
+  echo "$label: $*"
+  echo "$label: FAIL"
+  exit 1
+}
+
+miss() {
+  echo "$label: $*"
+  failures=$((failures + 1))
+}
+
+# Stop at once on a missing input
+for file in "$netlist" "$sdf" "$timing"; do
+  [ -f "$file" ] || fail "$file is missing"
+done
+case $corner in
+  slow) delays=max ;;
+  fast) delays=min ;;
+  *) fail "no SDF delays are chosen for corner $corner" ;;
+esac
+rm -rf "$out"
+mkdir -p "$out"
+
+# List sources: the kit's SRAM models with their timing checks, the cell models, the netlist and the bench
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell
+list=$out/files.f
+{
+  echo "$sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  for macro in $(jq -r '.macros[]' design.json); do
+    echo "$sram/verilog/$macro.v"
+  done
+  echo "-v $cells/verilog/sg13g2_udp.v"
+  echo "-v $cells/verilog/sg13g2_stdcell.v"
+  echo "$netlist"
+  echo "tests/gls/gls_tb.sv"
+} > "$list"
+
+# Give the bench its test's inputs
+plusargs=("+test=$test_name" "+corner=$corner" "+windows=$out/windows.txt")
+read -r -d '' -a arrivals < "$timing" || true
+plusargs+=("${arrivals[@]}")
+if [ "$test_name" = traffic ]; then
+  [ -f "$cases/gls.cfg" ] || fail "no case in '$cases'"
+  plusargs+=("+cases=$cases")
+else
+  libraries=(--liberty "$cells/lib/sg13g2_stdcell_typ_1p20V_25C.lib")
+  for macro in $(jq -r '.macros[]' design.json); do
+    libraries+=(--liberty "$sram/lib/${macro}_typ_1p20V_25C.lib")
+  done
+  echo "$label: tracing the scan chains in $netlist"
+  python3 tests/scan/scan_chains.py "$netlist" "${libraries[@]}" --chains "${SCAN_CHAINS:-8}" \
+    --plusargs "$out/chains.args" --order "$out/chains.order" > "$out/chains.log" 2>&1 \
+    || { tail -5 "$out/chains.log"; fail "the chains could not be traced"; }
+  read -r -d '' -a chain_args < "$out/chains.args" || true
+  plusargs+=("${chain_args[@]}")
+fi
+
+# Annotate the canary with a setup limit that its one data change breaks
+canary=$out/canary.sdf
+cat > "$canary" <<'EOF'
+(DELAYFILE
+ (SDFVERSION "3.0")
+ (DESIGN "gls_tb")
+ (DIVIDER .)
+ (TIMESCALE 1ns)
+ (CELL
+  (CELLTYPE "sg13g2_dfrbpq_1")
+  (INSTANCE timing_canary)
+  (TIMINGCHECK
+   (SETUP (posedge D) (posedge CLK) (0.5::0.5))
+  )
+ )
+)
+EOF
+
+# Leave out the scan data pins' checks in the functional run. scan_en holds every flip-flop on its D pin there,
+# as the functional constraints' case analysis does, but the kit's models check SCD whatever scan_en is, and
+# the first cfg_clk flip-flop of a chain takes its SCD from the lockup latch, which follows clk.
+if [ "$test_name" = traffic ]; then
+  awk '$1 ~ /^\((SETUP|HOLD)$/ && $2 ~ /^\((posedge|negedge)$/ && $3 ~ /^SCD\)$/ { left++; next } { print }
+       END { print "'"$label"': " left + 0 " scan data checks left out of the SDF" > "/dev/stderr" }' \
+    "$sdf" > "$out/functional.sdf"
+  sdf=$out/functional.sdf
+fi
+
+# Simulate with the corner's delays and every timing check of the SDF, negative limits included. Violations
+# are reported, not turned into unknowns, and judged below. GLS_STOP_AFTER ends a run behind that many
+# reported violations.
+options=(-sdf_mtm "$delays" -neg_tchk -tchk_report "$out/violations.tsv" -initreg "random:$seed")
+if [ -n "${GLS_STOP_AFTER:-}" ]; then
+  options+=(-tchk_report_limit "$GLS_STOP_AFTER")
+fi
+case $mode in
+  checked) options+=(-sdf "$delays:gls_tb.dut=$sdf") ;;
+  nochecks)
+    echo "$label: timing checks turned off on purpose"
+    options+=(-sdf "$delays:gls_tb.dut=$sdf" +notimingchecks) ;;
+  nosdf) echo "$label: the design's SDF left out on purpose" ;;
+  *) fail "unknown mode $mode" ;;
+esac
+options+=(-sdf "$delays:gls_tb=$canary")
+log=$out/sim.log
+echo "$label: $netlist with $sdf ($delays delays), log in $log"
+start=$(date +%s)
+set +e
+poppy sim -f "$list" --top gls_tb --timescale 1ns/1ps --threads "$threads" --build-threads "$threads" \
+  "${options[@]}" "${plusargs[@]}" 2>&1 | tee "$log" | grep --line-buffered -E "^gls:|^GLS"
+status=${PIPESTATUS[0]}
+set -e
+echo "$label: simulation took $(( $(date +%s) - start )) s"
+
+# The bench's own verdict
+if [ "$status" -ne 0 ] || ! grep -q "^GLS PASS" "$log"; then
+  grep -iE "error|fatal" "$log" | grep -v "^gls:" | head -10 || true
+  miss "the bench did not pass"
+fi
+
+# Every entry of the design's SDF must be applied, but for the wires that end at the block's output ports,
+# which the simulator leaves to the bench. They are under 2 ps.
+port_wires=$(awk '$1 == "(INTERCONNECT" && $3 !~ /[.\/]/' "$sdf" | wc -l)
+annotation=$(grep -F "[sdf] $sdf (" "$log" || true)
+if [ -z "$annotation" ]; then
+  miss "the simulator reports no annotation of $sdf"
+else
+  echo "$label: annotation ${annotation#*: }" | cut -c1-300
+  echo "$annotation" | awk -v label="$label" -v port_wires="$port_wires" '
+    {
+      if (!match($0, /cells [0-9]+\/[0-9]+ matched \(0 not found, 0 CELLTYPE mismatch\)/)) {
+        print label ": cells of the SDF are missing in the netlist"; bad = 1
+      } else {
+        split(substr($0, RSTART + 6), cell, /[\/ ]/)
+        if (cell[1] != cell[2]) { print label ": " cell[2] - cell[1] " cells of the SDF are not matched"; bad = 1 }
+      }
+      n = split("IOPATH INTERCONNECT/PORT TIMINGCHECK", kind, " ")
+      for (i = 1; i <= n; i++) {
+        if (!match($0, kind[i] " [0-9]+ \\([0-9]+ applied")) { print label ": unparsed annotation report, no " kind[i]; bad = 1; continue }
+        split(substr($0, RSTART + length(kind[i]) + 1), value, /[ (]+/)
+        if (value[1] - value[2] != (kind[i] == "INTERCONNECT/PORT" ? port_wires : 0)) {
+          print label ": " value[1] - value[2] " of " value[1] " " kind[i] " entries not applied"; bad = 1
+        }
+        if (kind[i] == "TIMINGCHECK" && value[1] == 0) { print label ": the SDF holds no timing checks"; bad = 1 }
+      }
+      if (!match($0, /, 0 unresolved\)/)) { print label ": unresolved INTERCONNECT entries"; bad = 1 }
+      if (!match($0, /parse errors 0/)) { print label ": the SDF has parse errors"; bad = 1 }
+      if (match($0, /[0-9]+ partial, [0-9]+ not,/)) {
+        split(substr($0, RSTART), value, /[ ,]+/)
+        if (value[3] != 0) { print label ": " value[3] " instances have no annotation"; bad = 1 }
+      }
+    }
+    END { exit bad }' || miss "the SDF was not fully annotated"
+fi
+
+# The canary's violation shows that the simulator applied the checks
+canary_at=$(awk '$1 == "canary" { print $2 }' "$out/windows.txt" 2>/dev/null || true)
+if [ ! -f "$out/violations.tsv" ] || [ -z "$canary_at" ]; then
+  miss "the simulator wrote no violation report, or the bench no canary time"
+elif ! awk -F'\t' -v at="$canary_at" '$2 == "gls_tb.timing_canary" && $4 == "$setup" && $5 == at { found = 1 }
+    END { exit !found }' "$out/violations.tsv"; then
+  miss "the canary's setup violation at $canary_at ps is not reported, so the simulator applied no timing checks"
+fi
+
+# Judge the design's violations against the synchronizers and the reset windows
+if [ -f "$out/violations.tsv" ]; then
+  awk -F'\t' -v label="$label" '
+    FILENAME ~ /synchronizers/ { if ($0 !~ /^#/ && NF >= 2) { stage[++stages] = $1; reason[$1] = $2 }; next }
+    FILENAME ~ /windows/ {
+      split($0, field, " ")
+      if (field[1] == "window") { from[++windows] = field[2]; ends[windows] = field[3]; name[windows] = field[4] }
+      next
+    }
+    FNR == 1 || $2 == "gls_tb.timing_canary" { next }
+    {
+      total++
+      instance = $2; sub(/^gls_tb\.dut\./, "", instance); sub(/^\\/, "", instance)
+      for (i = 1; i <= stages; i++) {
+        if (index(instance, stage[i]) == 1) { synchronized[stage[i]]++; next }
+      }
+      for (i = 1; i <= windows; i++) {
+        if ($1 + 0 >= from[i] + 0 && $1 + 0 <= ends[i] + 0) { windowed[name[i]]++; next }
+      }
+      failed++
+      if (failed <= 20) print label ": violation " $4 " on " instance " (" $3 ") at " $1 " ps, short by " $8 " ps"
+    }
+    END {
+      for (i = 1; i <= stages; i++) if (synchronized[stage[i]]) print label ": " synchronized[stage[i]] " exempt on " stage[i] ", " reason[stage[i]]
+      for (kind in windowed) print label ": " windowed[kind] " exempt in " kind " windows"
+      print label ": " total + 0 " violations in the design, " failed + 0 " outside the exemptions"
+      exit failed > 0
+    }' tests/gls/synchronizers.txt "$out/windows.txt" "$out/violations.tsv" || miss "timing violations outside the exemptions"
+fi
+
+if [ "$failures" -ne 0 ]; then
+  echo "$label: FAIL"
+  exit 1
+fi
+echo "$label: PASS"
