@@ -473,6 +473,51 @@ edge. After ``rst_n`` the ``clk`` domain leaves reset at the second ``clk`` edge
 request that is already high makes its access in the third ``clk`` cycle after that. A synchronizer that
 resolves late adds one edge to either figure.
 
+Assertion to the outputs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset reaches the registers behind the ports through its synchronizer's clear, the test bypass
+multiplexer and the reset tree, and ``cell_ready`` also passes logic behind the configuration registers.
+Each output therefore falls a short time after its reset pin falls, and it stays low from then until the
+release. Allow these delays from the fall of the reset pin to the fall of the output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 21 21 22
+
+   * - Reset
+     - Output
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``rst_n``
+     - ``cell_ready``
+     - 7.2
+     - 4.4
+     - 2.8
+   * - ``rst_n``
+     - ``pkt_valid``
+     - 4.3
+     - 2.8
+     - 1.9
+   * - ``rst_n``
+     - ``cfg_ack``
+     - 2.1
+     - 1.4
+     - 0.9
+   * - ``cfg_rst_n``
+     - ``cfg_ack``
+     - 2.0
+     - 1.3
+     - 0.9
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each figure is the
+latest such fall that static timing finds through the flip-flops' clear arcs, with the sign-off parasitics
+and 5% on-chip variation, rounded up to 0.1 ns. It covers the routed layouts of release 1.2, of the compact
+derivative and of ECO 3 on both products, and the compact derivative's ECO 3 layout sets every figure. The
+``pkt_data``, ``pkt_sync``, ``pkt_error`` and ``cfg_rdata`` outputs carry no meaning until their valid or
+acknowledge is high again.
+
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -233,6 +233,131 @@ Equivalence
 ``test_mode`` at 0 and unknown reference values left free. The sign-off command's own
 equivalence and RTL checks compare the final netlist.
 
+Timed gate-level simulation
+---------------------------
+
+The routed netlist runs in the simulator with its SDF delays, the slow corner's maximum delays and the
+fast corner's minimum delays, and with the timing checks of the kit's cell and SRAM models. The top-level
+bench cannot be used there, because it drives its inputs at the clock pin's edge, while the netlist's
+registers see ``clk`` about 2 ns later. ``tests/gls/gls_tb.sv`` is a bench of its own, written from
+:doc:`specification` and :doc:`interface`. ``make gls`` runs it on ECO 3's main block with the SDF files of its hand-off views. Give ``GLS_NETLIST``, ``GLS_SDF_slow``,
+``GLS_SDF_fast``, ``GLS_SIGNOFF_DIR`` (the sign-off run whose parasitics are read) and ``GLS_DIR`` to run
+it on another layout. The simulator's options and the reading of its reports are in ``tools/gls.sh``.
+
+The bench clocks its own side of each port at that clock's mean arrival at the registers, which is what
+the constraints reference the port budgets to. ``tests/gls/port_timing.tcl`` times the arrivals on the
+layout with the sign-off run's parasitics and Liberty (1.956 ns for ``clk`` and 1.849 ns for ``cfg_clk``
+at the slow corner on release 1.2). At the slow corner an input changes at the end of its budget after the
+arrival (4.6 ns for the cells, 5.7 ns for ``pkt_ready``, 22 ns for the register port, 12 ns in scan
+shift), so that setup is exercised. At the fast corner it changes at the arrival itself, so that hold is.
+Each output is sampled its budget ahead of the next arrival, and the run fails if the output is unknown
+there or moves again before that arrival. A reset's outputs must fall within the delays of
+:doc:`interface` (Assertion to the outputs) and stay low until the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it checks
+   * - ``traffic``
+     - Both resets from power-up for 200 ns with a CONFIG write held, acknowledged 7 to 9 ``cfg_clk``
+       edges after the release, then ID, CONFIG and ACS_UNITS. 11 symbols of 64QAM rate 7/8 at I = 0
+       from the reference model, with ``pkt_ready`` low about one cycle in four. ``cfg_rst_n`` alone for
+       200 ns while symbols flow, with ``cfg_ack`` high and the read of CONFIG held, which is made again
+       after the release and returns CONFIG untouched. The first packet and 100 bytes of the second,
+       compared with the model, then ``pkt_ready`` held low, PACKETS and ERRORED. ``rst_n`` alone for
+       200 ns with ``pkt_valid`` and ``cfg_ack`` high and a read of CONFIG held, which returns 0x0000
+       after the release. Both resets for 200 ns with a CONFIG write acknowledged and held, which is made
+       again after the release.
+   * - ``scan``
+     - Both resets with the clocks stopped, then 1,630 shifts at 25 MHz with ``clk`` and ``cfg_clk`` in
+       phase through all eight chains: ones, a zero marker and a pseudo-random pattern, compared at
+       ``scan_out``. Every output is judged against the shift budget of 12 ns.
+
+A timing violation fails the run, apart from these exemptions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Exempt
+     - Reason
+   * - Both stages of ``u_clk_reset_sync``, ``u_ack_reset_sync`` and ``u_cfg_reset_sync``
+     - The first stage takes the asynchronous release, and the second is cleared by the raw reset.
+   * - Both stages of ``u_cfg_reset_to_clk``, ``u_registers.u_request_sync`` and
+       ``u_cfg_port.u_ack_sync``
+     - The first stage samples a level from the other clock. The second stage is exempt with it.
+   * - Every check from a reset's assertion until 150 ns after its release, and the outputs that reset
+       clears in that time
+     - Registers clear at any point of the cycle, so registers without reset, clock-gate latches and SRAM
+       pins see changes that are no fault.
+   * - The checks on the flip-flops' scan data pins (``SCD``) in the traffic run
+     - The kit's models check ``SCD`` whatever ``scan_en`` is, and the first ``cfg_clk`` flip-flop of a
+       chain takes its ``SCD`` from the lockup latch, which follows ``clk``. The functional constraints
+       hold ``scan_en`` low, so timing analysis has no such check either. The scan run keeps them.
+   * - ``scan_out`` in the traffic run
+     - It shows the last flip-flop of each chain, which can hold data loaded from a memory word that was
+       never written. The scan run judges it.
+
+``tests/gls/synchronizers.txt`` lists the synchronizer stages. The run also fails unless the simulator
+reports every cell, path delay, wire and timing check of the SDF applied (the wires to the block's own
+output ports, under 2 ps, are left to the bench), and unless it reports the one setup violation of a
+canary flip-flop in the bench, which shows that it applied the checks. ``make gls-nochecks`` runs the scan
+shift once with the checks turned off and once without the design's SDF, and each run must fail for that
+reason. ``make gls-fault`` raises the clock wire of ``u_descrambler.prbs[1]`` by 1 ns in a copy of the fast
+SDF. That bit then takes the other bits' new state at the same edge, a hold failure, and the traffic run
+must fail. It fails on the first packet's bytes.
+
+The checks of the bench were seen to fail on bad inputs. With ``clk``'s arrival given 6 ns late,
+``cell_ready`` moved inside its 4.6 ns budget. With the slow corner's delays and the fast corner's reset
+delays, ``cfg_ack``, ``pkt_valid`` and ``cell_ready`` were still high at the end of their delays.
+
+Every run passed on the four routed layouts below, with SDF files written from each layout's sign-off
+parasitics by the layout tool (``write_sdf`` with unused arcs computed, so that the clear and scan paths
+have delays). Every exempt violation fell in a reset window. They are checks at the power-up reset, and
+setup checks of registers without reset (in the Viterbi decoder, the byte deinterleaver and other units)
+within 4 ns after ``rst_n`` asserted. Run times are wall-clock on the shared machine, with up to five runs
+side by side. ``make gls`` takes 2.5 to 3 minutes a layout with ``-j2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Layout
+     - Traffic, slow
+     - Traffic, fast
+     - Scan, slow
+     - Scan, fast
+   * - Release 1.2
+     - pass, 48 exempt, 138 s
+     - pass, 0 exempt, 132 s
+     - pass, 0 exempt, 14 s
+     - pass, 16 exempt, 6 s
+   * - Compact derivative
+     - pass, 49 exempt, 123 s
+     - pass, 2 exempt, 122 s
+     - pass, 6 exempt, 11 s
+     - pass, 13 exempt, 5 s
+   * - ECO 3, main block
+     - pass, 29 exempt, 151 s
+     - pass, 0 exempt, 151 s
+     - pass, 0 exempt, 14 s
+     - pass, 16 exempt, 6 s
+   * - ECO 3, compact derivative
+     - pass, 67 exempt, 135 s
+     - pass, 0 exempt, 142 s
+     - pass, 6 exempt, 11 s
+     - pass, 4 exempt, 7 s
+
+``make gls-fault`` failed as it must on release 1.2 (150 s) and on both ECO 3 layouts (138 s and 133 s),
+on the first packet's bytes with the RS decoder's error flag set. No timing check fired on the register
+itself, because its data settles before the delayed clock's setup window. ``make gls-nochecks`` failed as
+it must on release 1.2 and on ECO 3's main block, in 8 and 9 s.
+
+The simulator reports the solution of the negative timing limits as infeasible on the 14 SRAMs, and there
+it takes their negative setup limits as zero. That is stricter than the limits, never looser.
+
 Not verified
 ------------
 
