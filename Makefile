@@ -14,6 +14,12 @@ export FLOW_DIR ?= build/flow
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
+# A dry run prints the sign-off command instead of running it, because the sign-off recipes call make,
+# and make runs those lines even under -n
+ifneq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
+override SIGNOFF := echo make -n, no sign-off: $(SIGNOFF)
+endif
+
 # Synthesis reads the design's file list
 RTL_FILES ?= $(shell jq -r '.files[]' design.json)
 export SYNTH_FILES = $(RTL_FILES)
@@ -112,7 +118,7 @@ $(FLOW_DIR)/final/$(DESIGN_NAME).gds: $(FLOW_DIR)/final/gds.sha
 # Each set of views is one layout with its sign-off run, in a folder of its own under VIEWS_DIR.
 SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)
 VIEWS_DIR ?= build/views
-VIEW_SETS ?= eco2 compact
+VIEW_SETS ?= eco3 compact_eco3
 
 # Each set names its layout's flow folder and stage and its sign-off run, and handoff.mk names its sign-off
 # configuration. A set is built once its name is in VIEW_SETS.
@@ -308,3 +314,4 @@ include eco.mk
 include eco2.mk
 include compact.mk
 include eco3.mk
+include gls.mk

@@ -1,11 +1,11 @@
 # Continuous integration
 
 CI_DIR ?= build/ci
-CI_STEPS = ci-model ci-vectors ci-function ci-units ci-eco1 ci-eco2 ci-compact ci-flows
+CI_STEPS = ci-model ci-vectors ci-function ci-units ci-eco1 ci-eco2 ci-compact ci-eco3 ci-flows
 
 include tools/equivalence.mk
 
-.PHONY: ci ci-model ci-vectors ci-function ci-units ci-eco1 ci-eco2 ci-compact ci-flows ci-flows-main ci-flows-compact netlist
+.PHONY: ci ci-model ci-vectors ci-function ci-units ci-eco1 ci-eco2 ci-compact ci-eco3 ci-flows ci-flows-main ci-flows-compact netlist
 
 # Run every step in order and stop at the first that fails
 ci:
@@ -64,6 +64,14 @@ ci-eco2: eco1-source
 ci-compact: eco1-source
 	$(SIGNOFF) validate $(COMPACT_CONFIG)
 	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(THREADS) --only lock,design --out $(CI_DIR)/compact
+
+# ECO 3 adds only buffers on either product, so both configurations run ECO 1's bench. CI reads them and
+# checks the design file that they name.
+ci-eco3: eco1-source
+	$(SIGNOFF) validate $(ECO3_CONFIG)
+	$(SIGNOFF) run $(ECO3_CONFIG) -j $(THREADS) --only lock,design --out $(CI_DIR)/eco3
+	$(SIGNOFF) validate $(COMPACT_ECO3_CONFIG)
+	$(SIGNOFF) run $(COMPACT_ECO3_CONFIG) -j $(THREADS) --only lock,design --out $(CI_DIR)/compact_eco3
 
 # The main block's and the derivative's flows through global placement, each with its checks, the early
 # sign-off and equivalence. Both run side by side at four threads each, so that CI keeps to its time.

@@ -6,7 +6,8 @@ ECO1_PATCH = eco/carrier_table.patch
 ECO1_DESIGN = $(ECO1_DIR)/design.json
 ECO1_TREE = rtl tb tests model constraints flow tools signoff design.json Makefile ci.mk signoff.mk handoff.mk formal.mk \
             shift_hold.mk eco.mk eco2.mk compact.mk
-# The copy is made again when the sources, the vectors' generator or the unit benches' rules change
+# The copy is made again when the sources, the vectors' generator or the unit benches' rules change. The
+# timed gate-level bench plays no part in it.
 ECO1_STAMPED = rtl tb tests model design.json Makefile ci.mk flow/config.mk tools/tools.mk
 ECO1_RTL_FILES = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 ECO1_NETLIST = $(FLOW_DIR)/eco1_synth/$(DESIGN_NAME).v
@@ -24,7 +25,7 @@ ECO1_DESIGN_EDIT = .files |= map($$root + .) | .bench.files |= map($$root + .) |
 # the vectors from the patched model
 $(ECO1_DIR)/source.sha: FORCE
 	$(call refresh_stamp,$(ECO1_PATCH) $(shell find $(ECO1_STAMPED) -type f -not -path 'tests/cases/*.cells' \
-	  -not -path 'tests/cases/*.packets' -not -path 'tests/cases/*.cfg' | sort))
+	  -not -path 'tests/cases/*.packets' -not -path 'tests/cases/*.cfg' -not -path 'tests/gls/*' | sort))
 
 $(ECO1_DIR)/source.done: $(ECO1_DIR)/source.sha
 	@rm -rf $(ECO1_SRC) $@

@@ -31,16 +31,18 @@ export ECO3_ROUNDS = 20
 export ECO3_CORRIDOR_LAYERS ?= Metal2-Metal3
 export ECO3_CORRIDOR_CLEARANCE = 40
 
-ECO3_PATCH_SETTINGS = $(sort $(filter ECO3_%,$(.VARIABLES))) FILL_CELLS DONT_USE_CELLS VIEW_SLOW_LIB_FILES VIEW_FAST_LIB_FILES \
+ECO3_PATCH_SETTINGS = ECO3_START ECO3_REBUILD_TREE ECO3_TRUNK_BUFFER ECO3_TRUNK_SPAN ECO3_RUN_LAYERS ECO3_TREE_FANOUT \
+                      ECO3_TREE_BUFFERS ECO3_DRIVER_BUFFER ECO3_REPEATER ECO3_RUN_SPAN ECO3_GROUP_REACH ECO3_SPACING_LAYERS \
+                      ECO3_STRONG_DRIVERS ECO3_ROUNDS ECO3_CORRIDOR_LAYERS ECO3_CORRIDOR_CLEARANCE FILL_CELLS DONT_USE_CELLS VIEW_SLOW_LIB_FILES VIEW_FAST_LIB_FILES \
                       ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_TRUNK_LAYERS ANTENNA_CELL ANTENNA_MARGIN \
                       RCX_RULES LAYOUT_HOOKS NOISE_HOOKS TOOL_VERSIONS
 ECO3_REPAIR_SETTINGS = $(ECO1_REPAIR_SETTINGS) VIEW_SLOW_LIB_FILES VIEW_FAST_LIB_FILES NOISE_HOOKS
 ECO3_FINAL_SETTINGS = $(FINAL_SETTINGS) VIEW_SLOW_LIB_FILES VIEW_FAST_LIB_FILES NOISE_HOOKS
-# The cures go in by rounds, each a session of cures and one of routing and extraction, since the
-# estimate is read only once a session and without global routes. Round 0 of the first pass rebuilds the
+# The cures go in by rounds, each an extraction by OpenROAD, a session of cures and one of routing, since
+# the estimate is read only once a session and without global routes. Round 0 of the first pass rebuilds the
 # reset tree where asked. A pass ends when a round finds no net to cure. The second pass, after the
 # timing repair, cures what the repair's new cells brought.
-ECO3_ROUND_SCRIPTS = flow/eco3_cures.tcl flow/eco3_route.tcl flow/eco3_procs.tcl flow/eco3_tree.tcl flow/reset_tree.tcl \
+ECO3_ROUND_SCRIPTS = flow/eco3_cures.tcl flow/eco3_route.tcl flow/eco3_extract.tcl flow/eco3_procs.tcl flow/eco3_tree.tcl flow/reset_tree.tcl \
                      flow/eco1_procs.tcl flow/setup_corners.tcl flow/extract.tcl $(LAYOUT_HOOKS) $(NOISE_HOOKS)
 
 # A pass of rounds: its name, the stage it starts from, and the tag of its cells' names
@@ -50,11 +52,14 @@ $(FLOW_DIR)/$(1)/inputs.sha: $(call stage_db,$(2)) FORCE
 
 $(FLOW_DIR)/$(1)/$$(DESIGN_NAME).odb: $(FLOW_DIR)/$(1)/inputs.sha
 	@echo "$(1): cures by rounds, flow/eco3_cures.tcl and flow/eco3_route.tcl"
-	@rm -rf $(FLOW_DIR)/$(1)_cures_* $(FLOW_DIR)/$(1)_route_* $(FLOW_DIR)/$(1)/*.txt $(FLOW_DIR)/$(1)/*.log
+	@rm -rf $(FLOW_DIR)/$(1)_cures_* $(FLOW_DIR)/$(1)_route_* $(FLOW_DIR)/$(1)_spef_* $(FLOW_DIR)/$(1)/*.txt $(FLOW_DIR)/$(1)/*.log
 	@input=$(2); rounds=""; \
 	for round in $$$$(seq 0 $$(ECO3_ROUNDS)); do \
-	  ECO3_PASS=$(1) ECO3_PASS_TAG=$(3) ECO3_ROUND=$$$$round FLOW_INPUT=$$$$input $$(LAYOUT_RUN) flow/eco3_cures.tcl \
-	    > $(FLOW_DIR)/$(1)/cures_$$$$round.log 2>&1 || { tail -40 $(FLOW_DIR)/$(1)/cures_$$$$round.log; exit 1; }; \
+	  EXTRACT_DEF=$(FLOW_DIR)/$$$$input/$$(DESIGN_NAME).def EXTRACT_DIR=$(FLOW_DIR)/$(1)_spef_$$$$round \
+	    $$(OPENROAD) -no_init -no_splash -exit -threads $$(THREADS) flow/eco3_extract.tcl > $(FLOW_DIR)/$(1)/extract_$$$$round.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/$(1)/extract_$$$$round.log; exit 1; }; \
+	  ECO3_PASS=$(1) ECO3_PASS_TAG=$(3) ECO3_ROUND=$$$$round FLOW_INPUT=$$$$input ECO3_SPEF_DIR=$(FLOW_DIR)/$(1)_spef_$$$$round \
+	    $$(LAYOUT_RUN) flow/eco3_cures.tcl > $(FLOW_DIR)/$(1)/cures_$$$$round.log 2>&1 || { tail -40 $(FLOW_DIR)/$(1)/cures_$$$$round.log; exit 1; }; \
 	  grep -h "^eco3_\(cures\|tree\):" $(FLOW_DIR)/$(1)/cures_$$$$round.log; \
 	  if ! grep -q . $(FLOW_DIR)/$(1)_cures_$$$$round/changed_nets.txt; then \
 	    if test $$$$round -gt 0; then break; else continue; fi; \
@@ -65,7 +70,8 @@ $(FLOW_DIR)/$(1)/$$(DESIGN_NAME).odb: $(FLOW_DIR)/$(1)/inputs.sha
 	  input=$(1)_route_$$$$round; rounds="$$$$rounds $$$$round"; \
 	done; \
 	for name in added removed removed_nets changed_nets cures; do \
-	  cat $(FLOW_DIR)/$(1)_cures_*/$$$$name.txt /dev/null | grep -v '^$$$$' > $(FLOW_DIR)/$(1)/$$$$name.txt; \
+	  for folder in $$$$(ls -dv $(FLOW_DIR)/$(1)_cures_*); do cat $$$$folder/$$$$name.txt; done | grep -v '^$$$$' \
+	    > $(FLOW_DIR)/$(1)/$$$$name.txt; \
 	done; \
 	cat $(FLOW_DIR)/$(1)_route_*/corridors.txt /dev/null | sort -u > $(FLOW_DIR)/$(1)/corridors.txt; \
 	for suffix in .odb .def _slow.spef _typ.spef _fast.spef; do \
@@ -100,6 +106,13 @@ $(ECO3_LAYOUT)/$(DESIGN_NAME).gds: $(ECO3_LAYOUT)/gds.sha
 	  || { tail -20 $(ECO3_LAYOUT)/gds.log; rm -f $@; exit 1; }
 	@grep -h "^gds: wrote" $(ECO3_LAYOUT)/gds.log
 
+# The final layout's parasitics as OpenROAD extracts them, which the rounds read
+$(ECO3_LAYOUT)/openroad/$(DESIGN_NAME)_slow.spef: $(call stage_db,eco3_final) flow/eco3_extract.tcl
+	@EXTRACT_DEF=$(ECO3_LAYOUT)/$(DESIGN_NAME).def EXTRACT_DIR=$(ECO3_LAYOUT)/openroad \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/eco3_extract.tcl > $(ECO3_LAYOUT)/extract.log 2>&1 \
+	  || { tail -20 $(ECO3_LAYOUT)/extract.log; exit 1; }
+	@grep -h "^eco3_extract:" $(ECO3_LAYOUT)/extract.log
+
 # No net of the ECO may use Metal4 or Metal5 in the spine or the channel
 $(ECO3_LAYOUT)/tracks.txt: $(call stage_db,eco3_final) flow/eco2_tracks.py
 	@python3 flow/eco2_tracks.py --start $(FLOW_DIR)/$(ECO3_START)/$(DESIGN_NAME).def --final $(ECO3_LAYOUT)/$(DESIGN_NAME).def \
@@ -118,7 +131,8 @@ $(ECO3_PICTURE): $(call stage_db,eco3_final) flow/eco3_picture.tcl
 	  || { tail -20 $(ECO3_LAYOUT)/picture.log; exit 1; }
 	@echo "picture: $@"
 
-ECO3_CHECKS = $(ECO3_LAYOUT)/$(DESIGN_NAME).gds $(ECO3_PICTURE) $(if $(ECO3_CORRIDOR_LAYERS),$(ECO3_LAYOUT)/tracks.txt)
+ECO3_CHECKS = $(ECO3_LAYOUT)/$(DESIGN_NAME).gds $(ECO3_PICTURE) $(ECO3_LAYOUT)/openroad/$(DESIGN_NAME)_slow.spef \
+              $(if $(ECO3_CORRIDOR_LAYERS),$(ECO3_LAYOUT)/tracks.txt)
 
 .PHONY: eco3 eco3-patch eco3-repair eco3-touchup eco3-final eco3-trial compact-eco3
 eco3: eco3-final
@@ -140,7 +154,7 @@ COMPACT_ECO3_CONFIG = signoff/$(DESIGN_NAME)_compact_eco3.toml
 COMPACT_ECO3_SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)-compact-eco3
 COMPACT_ECO3_DIR = build/compact_eco3
 COMPACT_ECO3_LAYOUT = build/compact/flow/eco3_final
-ECO3_OWN_CHECKS = clock_tree power_grid tm2_spacing four_state scan_shift reset_tree noise
+ECO3_OWN_CHECKS = clock_tree power_grid tm2_spacing four_state scan_shift reset_tree noise gls
 
 .PHONY: eco3-signoff compact-eco3-signoff eco3-own-checks compact-eco3-own-checks \
         $(addprefix eco3-own-,$(ECO3_OWN_CHECKS)) $(addprefix compact-eco3-own-,$(ECO3_OWN_CHECKS))
@@ -199,6 +213,12 @@ $(1)-own-reset_tree:
 $(1)-own-noise:
 	CHECK_DEF=$$$${CHECK_DEF-$(2)/$$(DESIGN_NAME).def} CHECK_SPEF=$$$${CHECK_SPEF-$(3)/parasitics/%s.spef} \
 	  $$(LAYOUT_RUN) signoff/checks/noise.tcl
+
+# The timed simulation reads the hand-off set's SDF files, which come from the sign-off run's parasitics
+$(1)-own-gls:
+	$$(MAKE) --no-print-directory sdf-$(6)
+	$$(MAKE) --no-print-directory gls gls-fault gls-nochecks GLS_NETLIST=$(2)/$$(DESIGN_NAME).v GLS_SIGNOFF_DIR=$(3) \
+	  GLS_SDF_DIR=$$(VIEWS_DIR)/$$(DESIGN_NAME)-$(6) GLS_DIR=$(5)/gls
 endef
-$(eval $(call eco3_own_checks,eco3,$(ECO3_LAYOUT),$(ECO3_SIGNOFF_DIR),$(ECO3_CONFIG),$(ECO3_DIR)))
-$(eval $(call eco3_own_checks,compact-eco3,$(COMPACT_ECO3_LAYOUT),$(COMPACT_ECO3_SIGNOFF_DIR),$(COMPACT_ECO3_CONFIG),$(COMPACT_ECO3_DIR)))
+$(eval $(call eco3_own_checks,eco3,$(ECO3_LAYOUT),$(ECO3_SIGNOFF_DIR),$(ECO3_CONFIG),$(ECO3_DIR),eco3))
+$(eval $(call eco3_own_checks,compact-eco3,$(COMPACT_ECO3_LAYOUT),$(COMPACT_ECO3_SIGNOFF_DIR),$(COMPACT_ECO3_CONFIG),$(COMPACT_ECO3_DIR),compact_eco3))

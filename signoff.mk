@@ -5,19 +5,23 @@ OWN_CHECKS = utilization clock_tree power_grid tm2_spacing four_state scan_shift
 
 .PHONY: signoff extra-drc own-checks $(addprefix own-,$(OWN_CHECKS))
 
-# Release 1.0's layout, then ECO 1 on it and ECO 2 on that, and the compact derivative, each with its own
-# configuration and own checks. Two sign-offs run at a time: release 1.0's and then ECO 1's, and beside
-# them the derivative's and then ECO 2's, whose output follows.
-signoff: check-tools final eco1 eco2 compact
-	@echo "signoff: the derivative's and ECO 2's sign-offs run alongside, into build/signoff_second_lane.log"
+# Release 1.0's layout, then ECO 1 on it, ECO 2 on that and ECO 3 on that, and the compact derivative with
+# its ECO 3, each with its own configuration and own checks. Three sign-offs run at a time, in lanes:
+# release 1.0's and then ECO 1's; the derivative's and then its ECO 3's; ECO 2's and then ECO 3's. The
+# second and third lanes' output follows the first's.
+signoff: check-tools final eco1 eco2 eco3 compact compact-eco3
+	@echo "signoff: the derivative's lane runs into build/signoff_second_lane.log, ECO 2's into build/signoff_third_lane.log"
 	@{ status=0; $(MAKE) --no-print-directory compact-signoff || status=1; \
-	   $(MAKE) --no-print-directory eco2-signoff || status=1; exit $$status; } > build/signoff_second_lane.log 2>&1 & lane=$$!; \
+	   $(MAKE) --no-print-directory compact-eco3-signoff || status=1; exit $$status; } > build/signoff_second_lane.log 2>&1 & second=$$!; \
+	  { status=0; $(MAKE) --no-print-directory eco2-signoff || status=1; \
+	   $(MAKE) --no-print-directory eco3-signoff || status=1; exit $$status; } > build/signoff_third_lane.log 2>&1 & third=$$!; \
 	  echo "signoff: running the sign-off command into $(SIGNOFF_DIR)"; \
 	  $(SIGNOFF) run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory eco1-signoff || status=1; \
-	  wait $$lane || status=1; \
-	  cat build/signoff_second_lane.log; exit $$status
+	  wait $$second || status=1; \
+	  wait $$third || status=1; \
+	  cat build/signoff_second_lane.log build/signoff_third_lane.log; exit $$status
 
 # The kit's extra DRC rules, on a copy of a layout so that the flow can go on meanwhile. They take
 # over half an hour on one core. EXTRA_DRC_STAGE names the layout's stage: final, eco1_final or eco2_final.

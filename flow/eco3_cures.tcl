@@ -22,10 +22,12 @@ set tree_removed {}
 set tree_removed_nets {}
 set run_nets {}
 
-# Read the layout's extracted wires. The estimate is read in a session without global routes and without
-# new routing rules, either of which hides the named nets from it.
+# Read the layout's parasitics as OpenROAD's extractor writes them (flow/eco3_extract.tcl). The router's
+# own extraction, read back, hid a net that OpenROAD's extraction of the same layout names. The estimate
+# is read in a session without global routes and without new routing rules, either of which hides the
+# named nets from it.
 foreach {scene corner} {slow slow fast fast shift_slow slow shift_fast fast} {
-  read_spef -corner $scene $flow_dir/$::env(FLOW_INPUT)/${design}_$corner.spef
+  read_spef -corner $scene $::env(ECO3_SPEF_DIR)/${design}_$corner.spef
 }
 lassign [noise_estimate] count worst figure
 set report [open $stage/cures.txt w]

@@ -6,7 +6,6 @@ set ::env(SLOW_LIB_FILES) $::env(VIEW_SLOW_LIB_FILES)
 set ::env(FAST_LIB_FILES) $::env(VIEW_FAST_LIB_FILES)
 source flow/setup_corners.tcl
 source flow/reports.tcl
-source $::env(NOISE_HOOKS)
 set final $flow_dir/eco3_final
 file mkdir $final
 
@@ -39,9 +38,4 @@ foreach {kind scene} {max slow min slow max fast min fast} {
     puts "eco3_final: $line"
   }
 }
-
-# Read the noise estimate on the extracted wires
-lassign [noise_estimate] count worst figure
-puts $report "noise: $count nets named, the worst $worst at $figure of the supply"
-puts "eco3_final: noise estimate: $count nets named, the worst $worst at $figure"
 close $report

@@ -124,8 +124,9 @@ proc path_point {x0 y0 x1 y1 distance} {
 
 # Cure the net that the estimate names worst, at its cause. A weak driver or an input port gets a strong
 # buffer right behind it. A net that is named again, or whose driver is already strong, gets repeaters on
-# its runs to the groups of loads far from the driver, one each span and one near a lone far group. A net
-# named after both gets wider spacing. Returns the cause and the cure.
+# its runs to the groups of loads far from the driver, one each span and one near a lone far group, as
+# often as it is named with such a group. A net named with no far group gets wider spacing. Returns the
+# cause and the cure, which is empty when none is left.
 proc cure_net {net_name step} {
   global cure_tries spaced
   set block [ord::get_db_block]
@@ -162,7 +163,7 @@ proc cure_net {net_name step} {
       lappend far $group
     }
   }
-  if {$tries <= 1 && [llength $far] > 0} {
+  if {[llength $far] > 0 && ![dict exists $spaced $net_name]} {
     set span [expr {$::env(ECO3_RUN_SPAN) / [micron 1]}]
     set names {}
     foreach group $far {

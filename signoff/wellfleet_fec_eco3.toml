@@ -122,20 +122,22 @@ sources.VSS = [["TopMetal2", 650.16, 2705.26], ["TopMetal2", 1370.16, 2705.26], 
 # Faults
 # A fault's copy of the build holds no sign-off run, so the own checks that read one take the layout's own
 # parasitics instead.
-# The layout of the round before the last cure, with its parasitics, stands in the final layout's place: the
-# estimate named two nets there
+# The layout of the round before the last cure stands in the final layout's place, with the parasitics
+# that OpenROAD extracted from it for that round, as for the final layout. The estimate named a net there.
 [[fault]]
 name = "last_cure_taken_back"
-build = "for file in wellfleet_fec.def wellfleet_fec_slow.spef wellfleet_fec_fast.spef; do cp build/flow/eco3_patch_route_5/$file build/flow/eco3_final/$file; done"
-needs = ["build/flow/eco3_patch_route_5/wellfleet_fec.def", "build/flow/eco3_patch_route_5/wellfleet_fec_slow.spef",
-         "build/flow/eco3_patch_route_5/wellfleet_fec_fast.spef", "build/flow/eco3_final/wellfleet_fec.def"]
-command = "CHECK_SPEF=build/flow/eco3_final/wellfleet_fec_%c.spef make eco3-own-noise"
+build = "cp build/flow/eco3_patch_route_10/wellfleet_fec.def build/flow/eco3_final/wellfleet_fec.def && for corner in slow fast; do cp build/flow/eco3_patch_spef_11/wellfleet_fec_$corner.spef build/flow/eco3_final/openroad/wellfleet_fec_$corner.spef; done"
+needs = ["build/flow/eco3_patch_route_10/wellfleet_fec.def", "build/flow/eco3_patch_spef_11/wellfleet_fec_slow.spef",
+         "build/flow/eco3_patch_spef_11/wellfleet_fec_fast.spef", "build/flow/eco3_final/wellfleet_fec.def",
+         "build/flow/eco3_final/openroad/wellfleet_fec_slow.spef", "build/flow/eco3_final/openroad/wellfleet_fec_fast.spef"]
+command = "CHECK_SPEF=build/flow/eco3_final/openroad/wellfleet_fec_%c.spef make eco3-own-noise"
 says = "noise: FAIL"
 
 [[fault]]
 name = "overloaded_reset_buffer"
 build = "python3 tests/faults/overloaded_reset_buffer.py build/flow/eco3_final/wellfleet_fec.def"
-needs = ["build/flow/eco3_final/wellfleet_fec.def"]
+needs = ["build/flow/eco3_final/wellfleet_fec.def",
+         "build/flow/eco3_final/wellfleet_fec_slow.spef", "build/flow/eco3_final/wellfleet_fec_fast.spef"]
 command = "CHECK_SPEF= make eco3-own-reset_tree"
 says = "drives 16 loads"
 
