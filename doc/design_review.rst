@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, and a
 second time later, by reading it with concrete cases: ordinary operation,
 limits and mode changes, and the budgets. R14 to R17 come from the same
 reading of the plan for release 1.2, the clock entry and the reset tree, and R18 to R23 from the
-reading of the plan for release 1.3, the compact derivative. Each finding below has its failing
+reading of the plan for release 1.3, the compact derivative. R24 to R28 come from the reading of the
+plan for release 1.4, the crosstalk cures, the views and the timed simulation. Each finding below has its failing
 case, the fix that the plan and the design now carry, and the test or run
 that covers it.
 
@@ -219,3 +220,57 @@ that covers it.
      - low
      - None needed. Both goals are checked and the tighter one binds.
      - The sign-off's goals check on the derivative
+   * - R24
+     - Release 1.2's tree already has ``sg13g2_buf_16`` on its trunk and
+       runs and releases at 2.291 ns. The repair's cure chains small
+       buffers about every 130 um, and five of them on one path cost more
+       than the 0.709 ns left.
+     - high
+     - Measured first: the repair with the cures on took the tree to 17
+       levels and 3.366 ns. A tree rebuilt from strong buffers, with the
+       synchronizer kept in its place, released at 3.209 ns and crossed the
+       corridors, so ECO 3 keeps ECO 2's tree and cures its runs with
+       scripted ``sg13g2_buf_8`` repeaters: 14 levels, 2.897 ns.
+     - The own reset-tree check (fanout 8, release 3.0 ns), the sign-off's
+       recovery and removal at both corners and the own noise check on
+       ECO 3's layout; runs/eco3-1.rst
+   * - R25
+     - The top-level testbench drives inputs at the clock pin's edge, and a
+       timed netlist's registers see the clock about 2.3 ns later, so an
+       input is taken a cycle early. It also expects outputs low 10 ps after
+       a reset is asserted.
+     - high
+     - The timed runs use a gate-level bench of their own in
+       ``tests/gls``, which drives and samples against the clock's arrival
+       at the registers within the port budgets and allows the delay from a
+       reset's assertion that :doc:`interface` gives. The locked bench is
+       unchanged.
+     - The timed gate-level simulation at the slow and fast corners on both
+       ECO 3 netlists
+   * - R26
+     - The flip-flops with reset have recovery and removal checks on
+       ``RESET_B`` and the 2048x64 model has setup, hold and width checks,
+       so from a random start the clearing registers, the clock-gate latches
+       and the SRAM pins report violations that are no faults.
+     - medium
+     - Checks are judged outside each reset's window, both stages of every
+       synchronizer are exempt by name with the reason, a raised hold delay
+       must fail the run, and a run whose checks were not applied fails.
+     - The timed gate-level simulation and its faults
+   * - R27
+     - A buffer on a clock net or a sized clock cell changes the frozen
+       tree, and release 1.2 has 85 ps of skew margin. Sizing the
+       derivative's ``sg13g2_and2_1`` up may move a neighbour at 67.30%.
+     - medium
+     - Cures add cells and wider spacing only, new cells go into free sites
+       with every other cell locked, and the estimate named no clock net.
+     - The sign-off's frozen check (placement and clock tree kept) and the
+       own clock-tree check on both ECO 3 layouts
+   * - R28
+     - The estimate gives a count and names only the worst net, so a list of
+       every net's figure has no source.
+     - low
+     - One net is cured a round and each is recorded when it is the worst.
+       The own noise check fails when the count is above zero.
+     - The own noise check and its fault; the cure tables in the
+       specification

@@ -717,3 +717,154 @@ ties that hand the current between them are 16 um wide, against 4 um, and the To
 over the macros 12 um (20 um over column 2), against 6 um (10 um). The core straps keep 10 um,
 since a wider strap's via stacks close Metal2 to Metal5 tracks in every row. The sizing is in
 :doc:`power_grid`.
+
+Crosstalk cures (release 1.4)
+-----------------------------
+
+Release 1.4 makes no change of function or limit. It applies ECO 3 to both products, to ECO 2's
+final layout as ``wellfleet_fec-eco3`` and to the derivative's final layout as
+``wellfleet_fec-compact-eco3``, and cures every net ahead of an asynchronous set or reset pin that
+the router's noise estimate says a switching neighbour could flip. A glitch on such a net clears
+registers at a random point, and no timing check sees it.
+
+The estimate gives the count of such nets and names the worst, with the swing that it expects as a
+share of the supply. ECO 3 therefore cures one net a round, the worst, and routes the change before
+the next estimate is read. Each round reads the parasitics that OpenROAD extracts from the layout's
+DEF with the kit's rules, as the sign-off does: the router's own extraction, read back, hid a net that
+the sign-off's parasitics named (runs/eco3-1.rst). The cure follows the cause:
+
+#. A weak driver or an input port gets an ``sg13g2_buf_16`` right behind it, so the driver keeps
+   a short stub and the strong buffer drives the run.
+#. A net that is named again, or whose driver is already strong, gets ``sg13g2_buf_8`` repeaters
+   on its runs to each group of loads more than 150 um from the driver, one every 500 um, or one
+   near a lone group. A run that is named again is split again.
+#. A net named with no group of loads that far gets twice the spacing on Metal2 to Metal5.
+
+The cures add cells and wider spacing only. No old cell is moved or sized, the new cells are placed
+in free sites with every other cell locked and held from later repairs, and the clock tree is not
+touched. Changed nets with a pin in the spine or the channel stay on Metal2 and Metal3. The timing
+repair then runs on the extracted wires with the router's noise cures on, and a second pass of
+rounds cures what the repair's new cells bring. The ECO ends when a round finds no net.
+
+Release 1.2's reset tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 repaired its tree without the noise cures. Run with the cures on, on a copy of ECO 2's layout
+(``make eco3-trial``), the repair added 27 ``sg13g2_buf_2`` and ``sg13g2_buf_4`` in 18 nets and
+sized 6 of ECO 2's cells. The tree grew from 6 to 17 levels and released 3.366 ns after the
+synchronizer's clock edge at the slow corner, over the bound of 3.0 ns.
+
+A tree rebuilt from strong buffers was tried next (``ECO3_REBUILD_TREE=1``). The middle of the 2,011
+loads lies in the channel between columns 2 and 3, so the synchronizer and its bypass multiplexer
+stayed where they are, both flops being sinks of a clock leaf and links of a scan chain, and a
+trunk of five ``sg13g2_buf_16`` ran 2,428 um to beside the channel, where the tree builder spread the
+reset. The tree was 11 levels deep, its top levels stood in the corridors, and it released at
+3.209 ns. Its trunk also crossed the corridors on Metal4 and Metal5.
+
+ECO 3 therefore keeps ECO 2's tree and cures its named runs with repeaters, 20 of them on six runs
+and feeds. No buffer drives more than 8 loads, and the release arrives at most 2.897 ns after the
+synchronizer's edge at the slow corner on the flow's parasitics. The run records are
+runs/eco3-1.rst and runs/eco3-2.rst.
+
+Cured nets
+~~~~~~~~~~
+
+Each row is a net when it was the worst that the estimate named, with its expected swing.
+
+.. list-table:: Release 1.2 (``wellfleet_fec-eco3``)
+   :header-rows: 1
+
+   * - Round
+     - Net
+     - Swing
+     - Cause
+     - Cure
+   * - 1
+     - ``reset_east_2_run_1_net``
+     - 0.72
+     - 2,022 um run to one branch
+     - 4 repeaters
+   * - 2
+     - ``reset_east_2_feed_net``
+     - 0.70
+     - 2,027 um run from the trunk
+     - 4 repeaters
+   * - 3
+     - ``reset_east_1_feed_net``
+     - 0.69
+     - 1,813 um run from the trunk
+     - 3 repeaters
+   * - 4
+     - ``reset_spine_row2_run_1_net``
+     - 0.68
+     - 916 um run in the spine, on Metal2 and Metal3
+     - 1 repeater
+   * - 5
+     - ``reset_spine_row2_run_1_net``
+     - 0.68
+     - 851 um run left
+     - 1 repeater
+   * - 6
+     - ``reset_east_1_run_1_net``
+     - 0.68
+     - 1,793 um run to one branch
+     - 3 repeaters
+   * - 7
+     - ``reset_spine_row2_run_1_net``
+     - 0.65
+     - 776 um run left
+     - 1 repeater
+   * - 8
+     - ``_05906_``, the ``cfg_clk`` domain's combined reset
+     - 0.63
+     - ``sg13g2_and2_1`` driving 3 loads over 99 um
+     - ``sg13g2_buf_16`` behind the gate
+   * - 9
+     - ``_05904_``, the ``cfg_clk`` reset's bypass multiplexer
+     - 0.63
+     - ``sg13g2_mux2_1`` driving 3 loads over 41 um
+     - ``sg13g2_buf_16`` behind the multiplexer
+   * - 10
+     - ``reset_channel_run_1_net``
+     - 0.63
+     - 1,140 um run in the channel
+     - 2 repeaters
+   * - 11
+     - ``reset_spine_row2_run_1_net``
+     - 0.63
+     - 709 um run left
+     - 1 repeater
+
+.. list-table:: Compact derivative (``wellfleet_fec-compact-eco3``)
+   :header-rows: 1
+
+   * - Round
+     - Net
+     - Swing
+     - Cause
+     - Cure
+   * - 1
+     - ``_05834_``, the ``cfg_clk`` domain's combined reset
+     - 0.94
+     - ``sg13g2_and2_1`` driving 3 loads over 82 um
+     - ``sg13g2_buf_16`` behind the gate
+   * - 2
+     - ``_05833_``, the ``cfg_clk`` reset's bypass multiplexer
+     - 0.77
+     - ``sg13g2_mux2_1`` driving 3 loads over 31 um
+     - ``sg13g2_buf_16`` behind the multiplexer
+   * - 3
+     - ``test_mode``, the select of the reset bypass multiplexers
+     - 0.77
+     - input port with 3 loads over 2,020 um
+     - ``sg13g2_buf_16`` at the pin
+   * - 4
+     - ``eco3_driver_3_net``, the same run behind that buffer
+     - 0.71
+     - 1,987 um run to two groups of loads
+     - 4 repeaters
+
+On release 1.2's layout the estimate named 8 nets before ECO 3 and on the derivative's 4. After the
+first pass it named none on either layout, and the timing repair's new buffers brought none, so the
+second pass found nothing to cure. The estimate speaks of set and reset pins only. The router gives
+no estimate for nets ahead of clock pins, and the clock trees are unchanged.
