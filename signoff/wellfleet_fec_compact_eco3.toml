@@ -150,3 +150,15 @@ says = "drives 16 loads"
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The first sign-off of the final layout counted 10 cells added: two buffers behind the cfg_clk reset's
+# gate and multiplexer, one at the test_mode pin and four repeaters on its run, and three buffers of the
+# timing repair. It routed 33 nets again. The bounds allow about 20% more, so that a pass that cures
+# further than planned fails.
+[[goal]]
+figure = "cells_added"
+max = 12
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40

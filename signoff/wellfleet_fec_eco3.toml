@@ -146,3 +146,15 @@ says = "drives 16 loads"
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The first sign-off of the final layout counted 22 cells added: twenty repeaters on six runs of the
+# reset tree and two buffers behind the cfg_clk reset's gate and multiplexer. The timing repair added
+# none. It routed 44 nets again. The bounds allow about 20% more, so that a pass that cures
+# further than planned fails.
+[[goal]]
+figure = "cells_added"
+max = 27
+
+[[goal]]
+figure = "nets_rerouted"
+max = 53
