@@ -111,14 +111,43 @@ VDD and 1.22% on VSS:
 The ``clk`` domain's reset reaches every pin within 2.05 ns of the synchronizer's clock edge at the
 slow corner. The derivative's hand-off set is in ``build/handoff/wellfleet_fec-compact/``.
 
+Release 1.4
+-----------
+
+Release 1.4 is ECO 3 on both products: release 1.2 becomes ``wellfleet_fec-eco3`` and the compact
+derivative ``wellfleet_fec-compact-eco3``. Each adds buffers ahead of asynchronous reset pins, where
+the router's noise estimate said a switching neighbour could pulse the net, and nothing else. The
+function, the ports, the pin positions, the outline, the grid and its taps, the clock trees and the
+scan chains are those of the product it starts from, so the pin tables and the clock and supply
+figures above hold unchanged. Swap each product's views for its release 1.4 set as a whole.
+
+- The ``clk`` domain's reset still reaches every pin within 3.0 ns of the synchronizer's clock edge
+  at the slow corner: at most 2.90 ns on release 1.2's layout and 2.05 ns on the derivative's.
+- ``test_mode`` drives one ``sg13g2_buf_16`` beside its pin on the derivative, so that pin's load is
+  that buffer's input. Hold ``test_mode`` at 0 in functional operation, as before.
+- Each set now holds the scan shift mode's timing views and an SDF file per corner (see Views), and a
+  checksum of every file.
+- Allow each reset's delay from assertion to its outputs going low that :doc:`interface` gives per
+  corner (Resets, Assertion to the outputs).
+
+The hand-off sets are in ``build/handoff/wellfleet_fec-eco3/`` and
+``build/handoff/wellfleet_fec-compact_eco3/``. ``make handoff VIEW_SETS="eco2 compact"`` still builds
+the sets of releases 1.2 and 1.3.
+
+For a timed simulation of the block in the chip, use the SDF with the kit's cell and SRAM models. The
+kit's flip-flop models check the scan data pin whatever ``scan_en`` is, and the first ``cfg_clk``
+flip-flop of chain 7 takes its scan data from the lockup latch, which follows ``clk``. Such a check in
+functional mode is no fault, since the constraints hold ``scan_en`` at 0. The SRAM models carry
+negative setup limits, which a simulator that cannot solve them may take as zero.
+
 Views
 -----
 
 From a clean checkout, ``make signoff`` builds release 1.0's layout from synthesis to GDS, applies
-ECO 1 and ECO 2 to it, builds the compact derivative, and signs off the four layouts, and ``make
-handoff`` then writes release 1.2's hand-off set into ``build/handoff/wellfleet_fec-eco2/`` from
-ECO 2's sign-off run, and the derivative's into ``build/handoff/wellfleet_fec-compact/``, and reads
-each set's views back in both modes. The timing views, parasitics and delays are those of the
+ECO 1, ECO 2 and ECO 3 to it, builds the compact derivative and applies ECO 3 to it, and signs off
+the six layouts, and ``make handoff`` then writes release 1.4's two hand-off sets into
+``build/handoff/wellfleet_fec-eco3/`` and ``build/handoff/wellfleet_fec-compact_eco3/`` from their
+sign-off runs, and reads each set's views back in both modes. The timing views, parasitics and delays are those of the
 sign-off runs, so ``make views`` alone also needs them.
 
 .. list-table::

@@ -868,3 +868,44 @@ On release 1.2's layout the estimate named 8 nets before ECO 3 and on the deriva
 first pass it named none on either layout, and the timing repair's new buffers brought none, so the
 second pass found nothing to cure. The estimate speaks of set and reset pins only. The router gives
 no estimate for nets ahead of clock pins, and the clock trees are unchanged.
+
+Reset trees after ECO 3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Buffers and repeaters
+     - Largest fanout
+     - Release after the synchronizer's edge, slow
+   * - Release 1.2 (``wellfleet_fec-eco3``)
+     - ECO 2's 311 and 20 repeaters
+     - 8
+     - 1.34 to 2.90 ns
+   * - Derivative (``wellfleet_fec-compact-eco3``)
+     - the flow's 309
+     - 8
+     - 1.67 to 2.05 ns
+
+The ``cfg_clk`` domain's combined reset and its bypass multiplexer are driven by an
+``sg13g2_buf_16`` each on both products. The recovery and removal slack and the sign-off's own
+figures are in runs/release-6.rst.
+
+Timed simulation
+~~~~~~~~~~~~~~~~
+
+Each ECO 3 netlist is simulated with its hand-off SDF at the slow corner (maximum delays) and the
+fast corner (minimum delays), with the timing checks of the kit's cell and SRAM models on. The
+locked top-level testbench drives its inputs at the clock pin's edge, so the timed runs use a bench
+of their own, ``tests/gls/gls_tb.sv``, which drives each input and samples each output against its
+clock's mean arrival at the registers within the port budgets, and allows each reset's delay from
+assertion to its outputs going low that :doc:`interface` gives. It runs each reset alone and both
+together at 200 ns with an access in the first cycle after each, 11 symbols of 64QAM rate 7/8 to
+packets compared with the model, and a scan shift through all eight chains at 25 MHz.
+
+A timing violation or an unknown output fails the run, except in both stages of each synchronizer,
+which take asynchronous inputs by design, and from each reset's assertion until 150 ns after its
+release, while registers clear at any point of the cycle. The scan data pins' checks are left out of
+the functional runs, because the kit's models check them whatever ``scan_en`` is. :doc:`verification`
+lists the exemptions, the faults that must fail the run and the run times.

@@ -226,6 +226,25 @@ runs on it with its depth unbounded. The scan shift and four-state simulations r
 netlist and the patched RTL, and CI runs its flow through global placement with the floorplan and
 flow checks, the early sign-off and the equivalence check, beside the main block's.
 
+ECO 3
+-----
+
+Release 1.4 adds buffers to both products' layouts, so ``signoff/wellfleet_fec_eco3.toml`` and
+``signoff/wellfleet_fec_compact_eco3.toml`` run release 1.1's patched RTL, vectors and bench, and hold
+ports, logic, pins, pin order, outline, placement, clock tree and the TopMetal1, TopVia2 and TopMetal2
+shapes of the layout that ECO 3 starts from. Each runs the own checks of its product, the own noise
+check and the timed gate-level simulation.
+
+The own noise check (``signoff/checks/noise.tcl``) reads the final layout with the sign-off run's
+Liberty and parasitics, runs the router's noise estimate of the nets ahead of set and reset pins as a
+report that changes nothing, and fails when it names a net, when the estimate cannot be read, or when
+an input is missing. It failed on the derivative's layout before ECO 3 (4 nets, the worst ``_05834_``
+at 0.97 of the supply). Its fault in each configuration puts the layout of the round before the last
+cure, with the parasitics that the round read, in the final layout's place, and the check must fail
+there. The first sign-off of release 1.2's ECO 3 layout found that net ``net13205``, which the
+router's own extraction had not shown, was named on the sign-off's parasitics, which is why the rounds
+read OpenROAD's extraction (runs/eco3-2.rst).
+
 Equivalence
 -----------
 
@@ -364,6 +383,8 @@ Not verified
 * The frame-start alignment against the standard's delay-adjustment tables, and the carrier
   randomization table against the table printed in the standard (see :doc:`isdbt_functions`).
 * Release 1.0's sustained run does not judge its packets (see ECO 1 above).
-* Gate-level simulation with delays.
+* Gate-level simulation with delays at the typical corner, and on release 1.0 to 1.3's layouts in
+  the sign-off (the bench ran on release 1.2's and the derivative's layouts once, see above).
+* The router's noise estimate for nets ahead of clock pins, which it does not give.
 * A lockup latch of the wrong polarity passes the zero-delay scan shift run; only shift-mode
   timing analysis shows it.

@@ -309,6 +309,37 @@ the runs that decided something follow the table.
      - 30,929
      - 67.30%
 
+   * - eco3-1
+     - 532150a
+     - release 1.2's reset tree with the noise cures on: the repair's chains (3.366 ns), a rebuilt tree (3.209 ns), ECO 2's tree with repeaters (2.897 ns), on the flow's final report
+     - +0.424
+     - 0.000
+     - +0.115
+     - 0
+     - 0
+     - 30,818
+     - 54.88%
+   * - eco3-2
+     - 532150a, 6f98d63
+     - the first sign-offs of both ECO 3 layouts, the noise check's miss on the sign-off's parasitics, and the rounds on OpenROAD's extraction (release 1.2's figures, ``--record`` run)
+     - +0.434
+     - 0.000
+     - +0.111
+     - 0
+     - 0
+     - 30,817
+     - 54.88%
+   * - gls-1
+     - 532150a, 6f98d63
+     - the timed gate-level simulation on four layouts, its fault and the reset assertion delays
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 Records
 -------
 
@@ -339,3 +370,6 @@ Records
    compact-3
    extra-drc-2
    release-5
+   eco3-1
+   eco3-2
+   gls-1
