@@ -230,7 +230,8 @@ that covers it.
        levels and 3.366 ns. A tree rebuilt from strong buffers, with the
        synchronizer kept in its place, released at 3.209 ns and crossed the
        corridors, so ECO 3 keeps ECO 2's tree and cures its runs with
-       scripted ``sg13g2_buf_8`` repeaters: 14 levels, 2.897 ns.
+       scripted ``sg13g2_buf_8`` repeaters: 14 levels, 2.959 ns on the
+       sign-off's parasitics.
      - The own reset-tree check (fanout 8, release 3.0 ns), the sign-off's
        recovery and removal at both corners and the own noise check on
        ECO 3's layout; runs/eco3-1.rst

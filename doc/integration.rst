@@ -4,8 +4,8 @@ Integration notes
 Wellfleet-FEC is delivered as a hard block, ``wellfleet_fec``, with its own supply taps, clock
 entry and scan chains. This note gives what the chip level must provide and what the views give
 you. The ports and registers are specified in :doc:`interface`. The figures below come from the
-release run of release 1.2, release-4, on commit 40f40de, and those of the compact derivative from
-its sign-off in release 1.3's run, release-5.
+release run of release 1.2, release-4, on commit 40f40de, those of the compact derivative from its
+sign-off in release 1.3's run, release-5, and those of release 1.4 from its run, release-6.
 
 Release 1.2
 -----------
@@ -122,7 +122,7 @@ scan chains are those of the product it starts from, so the pin tables and the c
 figures above hold unchanged. Swap each product's views for its release 1.4 set as a whole.
 
 - The ``clk`` domain's reset still reaches every pin within 3.0 ns of the synchronizer's clock edge
-  at the slow corner: at most 2.90 ns on release 1.2's layout and 2.05 ns on the derivative's.
+  at the slow corner: at most 2.96 ns on release 1.2's layout and 2.14 ns on the derivative's.
 - ``test_mode`` drives one ``sg13g2_buf_16`` beside its pin on the derivative, so that pin's load is
   that buffer's input. Hold ``test_mode`` at 0 in functional operation, as before.
 - Each set now holds the scan shift mode's timing views and an SDF file per corner (see Views), and a

@@ -762,8 +762,8 @@ reset. The tree was 11 levels deep, its top levels stood in the corridors, and i
 3.209 ns. Its trunk also crossed the corridors on Metal4 and Metal5.
 
 ECO 3 therefore keeps ECO 2's tree and cures its named runs with repeaters, 20 of them on six runs
-and feeds. No buffer drives more than 8 loads, and the release arrives at most 2.897 ns after the
-synchronizer's edge at the slow corner on the flow's parasitics. The run records are
+and feeds. No buffer drives more than 8 loads, and the release arrives at most 2.959 ns after the
+synchronizer's edge at the slow corner on the sign-off's parasitics (2.897 ns on the flow's). The run records are
 runs/eco3-1.rst and runs/eco3-2.rst.
 
 Cured nets
@@ -882,15 +882,16 @@ Reset trees after ECO 3
    * - Release 1.2 (``wellfleet_fec-eco3``)
      - ECO 2's 311 and 20 repeaters
      - 8
-     - 1.34 to 2.90 ns
+     - 1.38 to 2.96 ns
    * - Derivative (``wellfleet_fec-compact-eco3``)
      - the flow's 309
      - 8
-     - 1.67 to 2.05 ns
+     - 1.66 to 2.14 ns
 
-The ``cfg_clk`` domain's combined reset and its bypass multiplexer are driven by an
-``sg13g2_buf_16`` each on both products. The recovery and removal slack and the sign-off's own
-figures are in runs/release-6.rst.
+Both are timed on the sign-off's parasitics (release-6). The ``cfg_clk`` domain's combined reset and
+its bypass multiplexer are driven by an ``sg13g2_buf_16`` each on both products. Recovery slack is
++7.710 ns on release 1.2's layout and +8.623 ns on the derivative's at the slow corner, and removal
+slack +0.272 and +0.271 ns at the fast corner.
 
 Timed simulation
 ~~~~~~~~~~~~~~~~

@@ -374,6 +374,12 @@ on the first packet's bytes with the RS decoder's error flag set. No timing chec
 itself, because its data settles before the delayed clock's setup window. ``make gls-nochecks`` failed as
 it must on release 1.2 and on ECO 3's main block, in 8 and 9 s.
 
+In the release run (release-6) the final ECO 3 layouts passed as own checks of their sign-off
+configurations, with the SDF of their hand-off views. On release 1.2's the traffic runs took 129 and
+141 s (31 exempt at the slow corner) and the scan runs 10 and 5 s; on the derivative's 146 and 122 s
+(114 exempt at the slow corner) and 13 and 6 s (3 exempt at the fast corner). Both faults and both
+runs without checks failed as they must.
+
 The simulator reports the solution of the negative timing limits as infeasible on the 14 SRAMs, and there
 it takes their negative setup limits as zero. That is stricter than the limits, never looser.
 

@@ -2,8 +2,8 @@ eco3-2: the first sign-offs of ECO 3
 ====================================
 
 Both ECO 3 layouts of commit 532150a, whose rounds read the router's own extraction, were signed off
-side by side without the release bars (51 and 47 minutes, most of it in the kit's extra DRC rules),
-and the project's own checks ran on each.
+side by side without the release bars (51 and 47 minutes, most of it in the kit's extra DRC rules,
+which found no marker on either), and the project's own checks ran on each.
 
 .. code-block:: text
 

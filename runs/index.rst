@@ -340,6 +340,17 @@ the runs that decided something follow the table.
      - n/a
      - n/a
 
+   * - release-6
+     - 6da95df
+     - whole sign-off of the six layouts with the release bars from a clean checkout, SIGNOFF PASS for each (ECO 2's run again alone after the out-of-memory killer stopped it), and release 1.4's two hand-off sets (release 1.2's product)
+     - +0.434
+     - 0.000
+     - +0.111
+     - 0
+     - 0
+     - 30,817
+     - 54.88%
+
 Records
 -------
 
@@ -373,3 +384,4 @@ Records
    eco3-1
    eco3-2
    gls-1
+   release-6
