@@ -80,18 +80,20 @@ count from it:
      - 1.53 ns
      - 1.07 ns
    * - ``clk``, latest sink (insertion delay)
-     - 2.60 ns
-     - 1.71 ns
-     - 1.20 ns
+     - 2.58 ns
+     - 1.69 ns
+     - 1.18 ns
    * - ``cfg_clk``, mean register arrival
      - 2.25 ns
      - 1.39 ns
      - 0.93 ns
 
-The mean arrivals are the sign-off run's, and the insertion delay the project's own clock check's.
+The mean arrivals are the sign-off run's, and the insertion delay the project's own clock check's,
+timed with the sign-off's Liberty as in release-6 (with the kit's cell Liberty it read 2.60, 1.71 and
+1.20 ns).
 
-The SRAM clock pins are 0.31 ns ahead of the register leaves at the slow corner, and skew over every
-sink is 0.45 ns at the slow corner. The port budgets are release 1.2's. At the sustained run's peak
+The SRAM clock pins are 0.35 ns ahead of the register leaves at the slow corner, and skew over every
+sink is 0.51 ns at the slow corner (0.31 and 0.45 ns with the kit's cell Liberty). The port budgets are release 1.2's. At the sustained run's peak
 (27.28 mW) the taps carry these currents, and the block's own drop at 1.25 times peak is 1.02% on
 VDD and 1.22% on VSS:
 

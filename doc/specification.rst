@@ -694,8 +694,10 @@ An ``sg13g2_buf_16`` beside the ``clk`` pin drives the registers' root and the m
 whose pin nets would carry more than 30 fF (``scan_in[3]``, ``[5]``, ``[6]`` and ``[7]``) get an
 ``sg13g2_buf_8`` at the pin. The macros' branch lands 0.2 ns ahead of the registers' mean latency
 at the tree, against 0.3 ns in the main block, because the skew budget counts the macro pins and
-the registers spread wider over the square die. On the final layout the insertion delay is 2.60 ns
-and the skew 0.45 ns at the slow corner, with the macros 0.31 ns ahead of the registers' mean.
+the registers spread wider over the square die. On the final layout the insertion delay is 2.58 ns
+and the skew 0.51 ns at the slow corner, with the macros 0.35 ns ahead of the registers' mean, timed
+with the sign-off's Liberty (2.60, 0.45 and 0.31 ns with the kit's cell Liberty, which release 1.3
+reported).
 
 Reset tree
 ~~~~~~~~~~
