@@ -319,3 +319,4 @@ include gls.mk
 include shift.mk
 include shift_power.mk
 include full_drc.mk
+include decap.mk
