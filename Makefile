@@ -119,7 +119,7 @@ $(FLOW_DIR)/final/$(DESIGN_NAME).gds: $(FLOW_DIR)/final/gds.sha
 # Each set of views is one layout with its sign-off run, in a folder of its own under VIEWS_DIR.
 SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)
 VIEWS_DIR ?= build/views
-VIEW_SETS ?= eco3 compact_eco3
+VIEW_SETS ?= eco3 compact_eco3 eco4 compact_eco4
 
 # Each set names its layout's flow folder and stage and its sign-off run, and handoff.mk names its sign-off
 # configuration. A set is built once its name is in VIEW_SETS.
@@ -140,6 +140,14 @@ VIEW_SIGNOFF_DIR_eco3 = build/signoff/$(DESIGN_NAME)-eco3
 VIEW_FLOW_compact_eco3 = build/compact/flow
 VIEW_STAGE_compact_eco3 = eco3_final
 VIEW_SIGNOFF_DIR_compact_eco3 = build/signoff/$(DESIGN_NAME)-compact-eco3
+
+# Release 1.6, ECO 4 on each product, the tape-out
+VIEW_FLOW_eco4 = $(FLOW_DIR)
+VIEW_STAGE_eco4 = eco4_final
+VIEW_SIGNOFF_DIR_eco4 = build/signoff/$(DESIGN_NAME)-eco4
+VIEW_FLOW_compact_eco4 = build/compact/flow
+VIEW_STAGE_compact_eco4 = eco4_final
+VIEW_SIGNOFF_DIR_compact_eco4 = build/signoff/$(DESIGN_NAME)-compact-eco4
 
 VIEW_CORNERS = slow typ fast
 VIEW_CORNER_slow = slow_1p08V_125C
@@ -320,3 +328,4 @@ include shift.mk
 include shift_power.mk
 include full_drc.mk
 include decap.mk
+include eco4.mk

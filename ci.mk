@@ -1,11 +1,11 @@
 # Continuous integration
 
 CI_DIR ?= build/ci
-CI_STEPS = ci-model ci-vectors ci-function ci-units ci-eco1 ci-eco2 ci-compact ci-eco3 ci-flows
+CI_STEPS = ci-model ci-vectors ci-function ci-units ci-eco1 ci-eco2 ci-compact ci-eco3 ci-eco4 ci-flows
 
 include tools/equivalence.mk
 
-.PHONY: ci ci-model ci-vectors ci-function ci-units ci-eco1 ci-eco2 ci-compact ci-eco3 ci-flows ci-flows-main ci-flows-compact netlist
+.PHONY: ci ci-model ci-vectors ci-function ci-units ci-eco1 ci-eco2 ci-compact ci-eco3 ci-eco4 ci-flows ci-flows-main ci-flows-compact netlist
 
 # Run every step in order and stop at the first that fails
 ci:
@@ -72,8 +72,16 @@ ci-eco3: eco1-source
 	$(SIGNOFF) run $(ECO3_CONFIG) -j $(THREADS) --only lock,design --out $(CI_DIR)/eco3
 	$(SIGNOFF) validate $(COMPACT_ECO3_CONFIG)
 	$(SIGNOFF) run $(COMPACT_ECO3_CONFIG) -j $(THREADS) --only lock,design --out $(CI_DIR)/compact_eco3
-	$(SIGNOFF) validate $(FULL_DRC_CONFIG_eco3)
-	$(SIGNOFF) validate $(FULL_DRC_CONFIG_compact-eco3)
+
+# ECO 4 adds only decap and fill cells, so both configurations run ECO 1's bench too, and each has a full-DRC
+# configuration on top
+ci-eco4: eco1-source
+	$(SIGNOFF) validate $(ECO4_CONFIG)
+	$(SIGNOFF) run $(ECO4_CONFIG) -j $(THREADS) --only lock,design --out $(CI_DIR)/eco4
+	$(SIGNOFF) validate $(COMPACT_ECO4_CONFIG)
+	$(SIGNOFF) run $(COMPACT_ECO4_CONFIG) -j $(THREADS) --only lock,design --out $(CI_DIR)/compact_eco4
+	$(SIGNOFF) validate $(FULL_DRC_CONFIG_eco4)
+	$(SIGNOFF) validate $(FULL_DRC_CONFIG_compact-eco4)
 
 # The main block's and the derivative's flows through global placement, each with its checks, the early
 # sign-off and equivalence. Both run side by side at four threads each, so that CI keeps to its time.

@@ -1,23 +1,37 @@
 # Full DRC on the tape-out GDS
 
-FULL_DRC_SETS = eco3 compact-eco3
+FULL_DRC_SETS = eco4 compact-eco4
 FULL_DRC_DIR ?= build/full_drc
-# The extra rules run in one KLayout process beside the main rules' parts. On the main block with two
-# cores the run's processes held up to 11.4 GB together, 8.3 GB of it in the extra rules' process.
+# The extra rules run in one KLayout process beside the main rules' parts. On release 1.4's main block with
+# two cores the run's processes held up to 11.4 GB together, 8.3 GB of it in the extra rules' process.
 FULL_DRC_CORES ?= 2
 RELEASE_GDS_SUMS ?= signoff/release-1.4.sha256
 
-FULL_DRC_CONFIG_eco3 = signoff/$(DESIGN_NAME)_eco3_full_drc.toml
-FULL_DRC_GDS_eco3 = build/flow/eco3_final/$(DESIGN_NAME).gds
-FULL_DRC_RUN_eco3 ?= $(FULL_DRC_DIR)/eco3/run
-GDS_SUMS_SIGNOFF_eco3 ?= $(ECO3_SIGNOFF_DIR)
-GDS_SUMS_HANDOFF_eco3 ?= $(call handoff_dir,eco3)
+FULL_DRC_CONFIG_eco4 = signoff/$(DESIGN_NAME)_eco4_full_drc.toml
+FULL_DRC_GDS_eco4 = build/flow/eco4_final/$(DESIGN_NAME).gds
+FULL_DRC_RUN_eco4 ?= $(FULL_DRC_DIR)/eco4/run
 
-FULL_DRC_CONFIG_compact-eco3 = signoff/$(DESIGN_NAME)_compact_eco3_full_drc.toml
-FULL_DRC_GDS_compact-eco3 = build/compact/flow/eco3_final/$(DESIGN_NAME).gds
-FULL_DRC_RUN_compact-eco3 ?= $(FULL_DRC_DIR)/compact-eco3/run
+FULL_DRC_CONFIG_compact-eco4 = signoff/$(DESIGN_NAME)_compact_eco4_full_drc.toml
+FULL_DRC_GDS_compact-eco4 = build/compact/flow/eco4_final/$(DESIGN_NAME).gds
+FULL_DRC_RUN_compact-eco4 ?= $(FULL_DRC_DIR)/compact-eco4/run
+
+# The GDS sums of each layout: ECO 4's tie the full DRC, the sign-off and the hand-off together, and ECO 3's
+# tie its sign-off to release 1.4's recorded sums
+GDS_SUMS_SETS = eco3 compact-eco3 eco4 compact-eco4
+GDS_SUMS_GDS_eco3 = build/flow/eco3_final/$(DESIGN_NAME).gds
+GDS_SUMS_SIGNOFF_eco3 ?= $(ECO3_SIGNOFF_DIR)
+GDS_SUMS_RELEASE_eco3 = $(RELEASE_GDS_SUMS)
+GDS_SUMS_GDS_compact-eco3 = build/compact/flow/eco3_final/$(DESIGN_NAME).gds
 GDS_SUMS_SIGNOFF_compact-eco3 ?= $(COMPACT_ECO3_SIGNOFF_DIR)
-GDS_SUMS_HANDOFF_compact-eco3 ?= $(call handoff_dir,compact_eco3)
+GDS_SUMS_RELEASE_compact-eco3 = $(RELEASE_GDS_SUMS)
+GDS_SUMS_GDS_eco4 = $(FULL_DRC_GDS_eco4)
+GDS_SUMS_FULL_eco4 = $(FULL_DRC_RUN_eco4)
+GDS_SUMS_SIGNOFF_eco4 ?= $(ECO4_SIGNOFF_DIR)
+GDS_SUMS_HANDOFF_eco4 ?= $(call handoff_dir,eco4)
+GDS_SUMS_GDS_compact-eco4 = $(FULL_DRC_GDS_compact-eco4)
+GDS_SUMS_FULL_compact-eco4 = $(FULL_DRC_RUN_compact-eco4)
+GDS_SUMS_SIGNOFF_compact-eco4 ?= $(COMPACT_ECO4_SIGNOFF_DIR)
+GDS_SUMS_HANDOFF_compact-eco4 ?= $(call handoff_dir,compact_eco4)
 
 # A dry run runs the lines that call make, so it writes no verdict over a real run's
 ifneq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
@@ -27,7 +41,7 @@ FULL_DRC_VERDICT_FILE = $(FULL_DRC_RUN_$*)/verdict.txt
 endif
 
 .PHONY: full-drc gds-sums $(addprefix full-drc-,$(FULL_DRC_SETS)) $(addprefix full-drc-verdict-,$(FULL_DRC_SETS)) \
-        $(addprefix gds-sums-,$(FULL_DRC_SETS))
+        $(addprefix gds-sums-,$(GDS_SUMS_SETS))
 
 full-drc: $(addprefix full-drc-,$(FULL_DRC_SETS))
 
@@ -116,49 +130,57 @@ sys.exit(0 if same else 1)
 endef
 export GDS_COMPARE
 
-# Tie the GDS of each product together: the file that the full DRC read, the file that the sign-off read,
-# the hand-off set's file, release 1.4's recorded sum, and the checked copy that each DRC deck read
+# Tie the GDS files together: for ECO 4, the file that the full DRC read, the file that the sign-off read, the
+# hand-off set's file and the checked copy that each DRC deck read; for ECO 3, the sign-off's file and
+# release 1.4's recorded sum
 gds-sums:
 	@status=0; \
-	for set in $(FULL_DRC_SETS); do \
+	for set in $(GDS_SUMS_SETS); do \
 	  $(MAKE) --no-print-directory gds-sums-$$set || status=1; \
 	done; \
 	if [ $$status = 0 ]; then echo "gds-sums: PASS"; else echo "gds-sums: FAIL"; fi; \
 	exit $$status
 
-$(addprefix gds-sums-,$(FULL_DRC_SETS)): gds-sums-%:
-	@gds=$(FULL_DRC_GDS_$*); full=$(FULL_DRC_RUN_$*); signoff_run=$(GDS_SUMS_SIGNOFF_$*); handoff=$(GDS_SUMS_HANDOFF_$*); \
+$(addprefix gds-sums-,$(GDS_SUMS_SETS)): gds-sums-%:
+	@gds=$(GDS_SUMS_GDS_$*); full=$(GDS_SUMS_FULL_$*); signoff_run=$(GDS_SUMS_SIGNOFF_$*); handoff=$(GDS_SUMS_HANDOFF_$*); \
+	release=$(GDS_SUMS_RELEASE_$*); \
 	sum_of() { test -f "$$1" && sha256sum < "$$1" | cut -d' ' -f1; }; \
 	input_sum() { test -f "$$1" && jq -r --arg gds "$$gds" '.inputs[$$gds] // empty' "$$1"; }; \
-	full_sum=$$(input_sum $$full/report.json); \
-	signoff_sum=$$(input_sum $$signoff_run/report.json); \
-	manifest_sum=$$(test -f $$handoff/manifest.txt && awk '$$2 == "$(DESIGN_NAME).gds" { print $$1 }' $$handoff/manifest.txt); \
-	handoff_sum=$$(sum_of $$handoff/$(DESIGN_NAME).gds); \
-	release_sum=$$(test -f $(RELEASE_GDS_SUMS) && awk -v path=$$gds '$$2 == path { print $$1 }' $(RELEASE_GDS_SUMS)); \
-	full_checked=$$(sum_of $$full/drc/checked.gds); \
-	signoff_checked=$$(sum_of $$signoff_run/drc/checked.gds); \
 	echo "gds-sums-$*: $$gds"; \
-	echo "gds-sums-$*:   full DRC's input         $${full_sum:-missing}  ($$full/report.json)"; \
-	echo "gds-sums-$*:   sign-off's input         $${signoff_sum:-missing}  ($$signoff_run/report.json)"; \
-	echo "gds-sums-$*:   hand-off manifest        $${manifest_sum:-missing}  ($$handoff/manifest.txt)"; \
-	echo "gds-sums-$*:   hand-off file            $${handoff_sum:-missing}  ($$handoff/$(DESIGN_NAME).gds)"; \
-	echo "gds-sums-$*:   release 1.4              $${release_sum:-missing}  ($(RELEASE_GDS_SUMS))"; \
-	echo "gds-sums-$*:   full DRC's checked.gds   $${full_checked:-missing}"; \
-	echo "gds-sums-$*:   sign-off's checked.gds   $${signoff_checked:-missing}"; \
-	differs=""; \
-	[[ "$$release_sum" =~ ^[0-9a-f]{64}$$ ]] || differs="release 1.4"; \
-	for entry in "full DRC's input=$$full_sum" "sign-off's input=$$signoff_sum" "hand-off manifest=$$manifest_sum" \
-	             "hand-off file=$$handoff_sum"; do \
-	  [ "$${entry#*=}" = "$$release_sum" ] || differs="$${differs:+$$differs, }$${entry%%=*}"; \
-	done; \
-	if [ -n "$$full_checked" ] && [ -n "$$signoff_checked" ]; then \
-	  echo -n "gds-sums-$*:   checked.gds compared: "; \
-	  python3 -c "$$GDS_COMPARE" $$full/drc/checked.gds $$signoff_run/drc/checked.gds || differs="$${differs:+$$differs, }checked.gds"; \
+	entries=("sign-off's input=$$(input_sum $$signoff_run/report.json)"); \
+	echo "gds-sums-$*:   sign-off's input         $$(input_sum $$signoff_run/report.json || true)  ($$signoff_run/report.json)"; \
+	if [ -n "$$full" ]; then \
+	  entries+=("full DRC's input=$$(input_sum $$full/report.json)"); \
+	  echo "gds-sums-$*:   full DRC's input         $$(input_sum $$full/report.json || true)  ($$full/report.json)"; \
+	fi; \
+	if [ -n "$$handoff" ]; then \
+	  manifest_sum=$$(test -f $$handoff/manifest.txt && awk '$$2 == "$(DESIGN_NAME).gds" { print $$1 }' $$handoff/manifest.txt); \
+	  entries+=("hand-off manifest=$$manifest_sum" "hand-off file=$$(sum_of $$handoff/$(DESIGN_NAME).gds)"); \
+	  echo "gds-sums-$*:   hand-off manifest        $$manifest_sum  ($$handoff/manifest.txt)"; \
+	  echo "gds-sums-$*:   hand-off file            $$(sum_of $$handoff/$(DESIGN_NAME).gds || true)  ($$handoff/$(DESIGN_NAME).gds)"; \
+	fi; \
+	if [ -n "$$release" ]; then \
+	  reference=$$(test -f $$release && awk -v path=$$gds '$$2 == path { print $$1 }' $$release); \
+	  echo "gds-sums-$*:   release 1.4              $$reference  ($$release)"; \
 	else \
-	  differs="$${differs:+$$differs, }checked.gds"; \
+	  reference=$$(input_sum $$full/report.json); \
+	fi; \
+	differs=""; \
+	[[ "$$reference" =~ ^[0-9a-f]{64}$$ ]] || differs="no reference sum"; \
+	for entry in "$${entries[@]}"; do \
+	  [ "$${entry#*=}" = "$$reference" ] || differs="$${differs:+$$differs, }$${entry%%=*}"; \
+	done; \
+	if [ -n "$$full" ]; then \
+	  full_checked=$$(sum_of $$full/drc/checked.gds); signoff_checked=$$(sum_of $$signoff_run/drc/checked.gds); \
+	  if [ -n "$$full_checked" ] && [ -n "$$signoff_checked" ]; then \
+	    echo -n "gds-sums-$*:   checked.gds compared: "; \
+	    python3 -c "$$GDS_COMPARE" $$full/drc/checked.gds $$signoff_run/drc/checked.gds || differs="$${differs:+$$differs, }checked.gds"; \
+	  else \
+	    differs="$${differs:+$$differs, }checked.gds"; \
+	  fi; \
 	fi; \
 	if [ -z "$$differs" ]; then \
-	  echo "gds-sums-$*: PASS, one GDS for the full DRC, the sign-off, the hand-off and release 1.4, and one checked copy but for its dates"; \
+	  echo "gds-sums-$*: PASS, every sum listed is $$reference"; \
 	else \
 	  echo "gds-sums-$*: FAIL, missing or different: $$differs"; exit 1; \
 	fi

@@ -93,3 +93,4 @@ export ECO3_START = final
 export ECO3_REBUILD_TREE = 0
 export ECO3_CORRIDOR_LAYERS =
 ECO3_PICTURE = runs/compact_eco3.png
+ECO4_PICTURE = runs/compact_eco4.png

@@ -1,0 +1,151 @@
+# Wellfleet-FEC compact derivative ECO 4 sign-off configuration: decap cells in the free rows
+
+include = "signoff/wellfleet_fec_compact.limits.toml"
+name = "wellfleet_fec-compact-eco4"
+design = "build/eco1/design.json"
+patience = 3
+
+# The derivative's netlist, and its layout after ECO 4. The decap trial's layout is judged with -D layout=eco4_trial.
+[vars]
+layout = "eco4_final"
+
+[files]
+synth = "build/compact/flow/synth/wellfleet_fec.v"
+def = "build/compact/flow/$layout/wellfleet_fec.def"
+gds = "build/compact/flow/$layout/wellfleet_fec.gds"
+
+# ECO 3's layout. The ECO takes out the fill, places decap cells and fills again, and routes nothing, so
+# every wire, via and cell of ECO 3 stays where it was.
+[frozen]
+start = "build/compact/flow/eco3_final/wellfleet_fec.def"
+keep = ["ports", "logic", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
+          "TopVia2", "TopMetal2"]
+except = ["FILLER_*", "ECO3_FILL_PATCH_*", "ECO3_REPAIR_FILL_*"]
+reason = "the fill cells of ECO 3 are taken out to make room for the decap cells; no net is routed again"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# Scan lockup
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "the lockup latch between the clk and cfg_clk parts of scan chain 7 holds data for half a cycle in shift"
+
+# Register-port write data
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]",
+         "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "no register of the map has bits 15 to 7, so those bits of a write are not stored"
+
+# Crossings
+# Chain 7 ends on one of the cfg_clk flip-flops, which one depends on placement
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan chain 7 ends in the cfg_clk domain; scan_out carries chain data only in the shift mode, where both clocks run in phase"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.req_level", "u_registers.ack_level"]
+reason = "request and acknowledge levels of the four-phase register-port handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.held_addr", "u_cfg_port.held_wdata", "u_cfg_port.held_write"]
+reason = "held while the request level is high; the clk side reads them only after its request synchronizer shows the level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.held_rdata"]
+to = ["u_cfg_port.cfg_rdata"]
+reason = "held while the acknowledge level is high; the cfg_clk side loads cfg_rdata only after its acknowledge synchronizer shows the level"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ack_reset_sync.first_stage", "u_ack_reset_sync.second_stage", "u_clk_reset_sync.first_stage", "u_clk_reset_sync.second_stage"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through a reset synchronizer in each domain it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.first_stage", "u_cfg_reset_sync.second_stage"]
+modes = ["func"]
+reason = "cfg_rst_n asserts asynchronously and is released through the cfg_clk domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_to_clk.first_stage"]
+modes = ["func"]
+reason = "cfg_rst_n reaches the clk domain through a two-flop synchronizer on both edges and clears the request side synchronously"
+
+# Power workload: the patched bench's sustained run, which reads the copy's vectors.
+# The sources are the placed points of the VDD and VSS tap pins along the north edge, as the derivative's
+# floorplan writes them (build/compact/flow/floorplan/wellfleet_fec.def). Read them again whenever the
+# grid's settings change, since each VSS tap sits on the VSS strap nearest its share of the edge.
+[power]
+workload = "test=sustained,cases=cases"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+sources.VDD = [["TopMetal2", 144.985, 2894.68], ["TopMetal2", 724.92, 2894.68], ["TopMetal2", 1304.855, 2894.68],
+               ["TopMetal2", 1884.79, 2894.68], ["TopMetal2", 2464.73, 2894.68]]
+sources.VSS = [["TopMetal2", 470.16, 2894.68], ["TopMetal2", 1010.16, 2894.68], ["TopMetal2", 1550.16, 2894.68],
+               ["TopMetal2", 2090.16, 2894.68], ["TopMetal2", 2810.16, 2894.68]]
+
+# Faults
+# Decaps on every free site, without the spacing query, must fail the router's checker's rules
+[[fault]]
+name = "decaps_without_query"
+build = "cp build/compact/flow/eco4_trial/wellfleet_fec.def build/compact/flow/eco4_final/wellfleet_fec.def && cp build/compact/flow/eco4_trial/wellfleet_fec.gds build/compact/flow/eco4_final/wellfleet_fec.gds"
+needs = ["build/compact/flow/eco4_trial/wellfleet_fec.def", "build/compact/flow/eco4_trial/wellfleet_fec.gds"]
+fails = "routing"
+
+# Own targets
+# No cell of ECO 3 may move and no net may be routed again
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 0

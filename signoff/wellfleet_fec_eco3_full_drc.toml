@@ -1,8 +1,0 @@
-# Wellfleet-FEC ECO 3 full DRC: the kit's extra rules on the final GDS (make full-drc-eco3)
-
-# The name and files stay those of the ECO 3 configuration, because an included file's entries can't be
-# replaced. The run goes into its own folder, so it reads the very GDS that the ECO's sign-off reads.
-include = "signoff/wellfleet_fec_eco3.toml"
-
-[decks]
-extra_rules = true
