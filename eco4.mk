@@ -15,6 +15,8 @@ export ECO4_SUPPLY = 1.2
 export ECO4_FUNC_MHZ = 87.5
 export ECO4_SHIFT_MHZ = 25
 export ECO4_CAPACITANCE_CORNER = typical
+# The worst bounds are named among the tiles that switch at least this many pF
+export ECO4_BOUND_MIN_PF = 1
 
 # Power per instance of ECO 3's layout: the functional peak from its sign-off run, the shift windows from
 # its own shift-power check
@@ -24,7 +26,7 @@ export ECO4_SHIFT_WINDOWS = build/$(subst -,_,$(ECO4_SOURCE))/shift_power/window
 export ECO4_CAPACITANCE = $(DECAP_DIR)/capacitance.tsv
 
 ECO4_SETTINGS = ECO4_START ECO4_DECAP_CELLS ECO4_METAL1_SPACING ECO4_TILE ECO4_DECAP_RATIO ECO4_SUPPLY ECO4_FUNC_MHZ \
-                ECO4_SHIFT_MHZ ECO4_CAPACITANCE_CORNER FILL_CELLS TOOL_VERSIONS
+                ECO4_SHIFT_MHZ ECO4_CAPACITANCE_CORNER ECO4_BOUND_MIN_PF FILL_CELLS TOOL_VERSIONS
 
 # The stage on ECO 3's final layout. In the trial, decaps go on every free site without the spacing query.
 define eco4_stage

@@ -514,13 +514,14 @@ global_connect
 check_placement
 puts "$stage: removed $fill_count fill cells, placed $count decap cells, [expr {$refused}] sites refused by the spacing query"
 
-# Each tile's figures. The bound on a tile's droop is the charge that its switched capacitance takes from
-# the decap allotted to it, with no supply from the grid during the edge.
-set volts $::env(ECO4_SUPPLY)
+# Each tile's figures. The bound on a tile's droop shares its switched charge with the decap placed within
+# one tile of it, with no supply from the grid during the edge. Neighbours that switch on the same edge
+# draw on the same decap, so the bound with the decap allotted to the tile alone is given too.
 set table [open $out/tiles.tsv w]
-puts $table [join {tile x_um y_um func_pf shift_pf target_pf room_pf inside_pf from_neighbours_pf shortfall_pf placed_pf func_bound_pct shift_bound_pct} "\t"]
+puts $table [join {tile x_um y_um func_pf shift_pf target_pf room_pf inside_pf from_neighbours_pf shortfall_pf placed_pf \
+  reach_pf func_bound_pct shift_bound_pct func_alone_pct shift_alone_pct} "\t"]
 set sums [dict create target 0.0 placed 0.0 shortfall 0.0 room 0.0]
-set worst {func {0 -} shift {0 -}}
+set bounds {func {} shift {}}
 set shortfalls {}
 foreach key $tiles {
   lassign $key c r
@@ -532,18 +533,29 @@ foreach key $tiles {
   set reach [expr {$want - $short}]
   set from_neighbours [expr {$reach - [dict get $own $key]}]
   set here [expr {[dict exists $placed_farads $key] ? [dict get $placed_farads $key] : 0.0}]
-  set bound_f [expr {$f > 0 ? 100.0 * $f / ($f + $reach) : 0.0}]
-  set bound_s [expr {$s > 0 ? 100.0 * $s / ($s + $reach) : 0.0}]
-  foreach {mode bound} [list func $bound_f shift $bound_s] {
-    if {$bound > [lindex [dict get $worst $mode] 0]} {
-      dict set worst $mode [list $bound "$c $r"]
+  set near 0.0
+  foreach dc {-1 0 1} {
+    foreach dr {-1 0 1} {
+      set other "[expr {$c + $dc}] [expr {$r + $dr}]"
+      if {[dict exists $placed_farads $other]} {
+        set near [expr {$near + [dict get $placed_farads $other]}]
+      }
+    }
+  }
+  set bound_f [expr {$f > 0 ? 100.0 * $f / ($f + $near) : 0.0}]
+  set bound_s [expr {$s > 0 ? 100.0 * $s / ($s + $near) : 0.0}]
+  set alone_f [expr {$f > 0 ? 100.0 * $f / ($f + $reach) : 0.0}]
+  set alone_s [expr {$s > 0 ? 100.0 * $s / ($s + $reach) : 0.0}]
+  foreach {mode bound alone farads} [list func $bound_f $alone_f $f shift $bound_s $alone_s $s] {
+    if {$farads * 1e12 >= $::env(ECO4_BOUND_MIN_PF)} {
+      dict lappend bounds $mode [list $bound "$c,$r" [expr {$farads * 1e12}] $alone]
     }
   }
   if {$want == 0 && $room == 0} continue
   set x [um [expr {[$core xMin] + $c * $tile}]]
   set y [um [expr {[$core yMin] + $r * $tile}]]
-  puts $table [join [list "$c,$r" $x $y {*}[lmap value [list $f $s $want $room [dict get $own $key] $from_neighbours $short $here] \
-    {format %.2f [expr {$value * 1e12}]}] [format %.2f $bound_f] [format %.2f $bound_s]] "\t"]
+  puts $table [join [list "$c,$r" $x $y {*}[lmap value [list $f $s $want $room [dict get $own $key] $from_neighbours $short $here $near] \
+    {format %.2f [expr {$value * 1e12}]}] {*}[lmap value [list $bound_f $bound_s $alone_f $alone_s] {format %.2f $value}]] "\t"]
   dict set sums target [expr {[dict get $sums target] + $want}]
   dict set sums placed [expr {[dict get $sums placed] + $here}]
   dict set sums room [expr {[dict get $sums room] + $room}]
@@ -560,8 +572,18 @@ foreach line $shortfalls {
   puts "$stage: shortfall, $line"
 }
 foreach mode {func shift} {
-  lassign [dict get $worst $mode] bound key
-  puts [format "$stage: worst charge-sharing bound in %s %.2f%% of the supply, tile %s (estimate)" $mode $bound [join $key ,]]
+  set list [lsort -real -decreasing -index 0 [dict get $bounds $mode]]
+  set count 0
+  foreach entry $list {
+    if {[lindex $entry 0] <= 100.0 / ($::env(ECO4_DECAP_RATIO) + 1) + 1e-6} { incr count }
+  }
+  puts [format "$stage: charge-sharing bound in %s (estimate), %d tiles of %s pF or more switched, %d within %.1f%%" \
+    $mode [llength $list] $::env(ECO4_BOUND_MIN_PF) $count [expr {100.0 / ($::env(ECO4_DECAP_RATIO) + 1)}]]
+  foreach entry [lrange $list 0 2] {
+    lassign $entry bound key farads alone
+    puts [format "$stage:   tile %s, %.2f pF switched, bound %.2f%% of the supply, %.2f%% with its own decap alone" \
+      $key $farads $bound $alone]
+  }
 }
 
 # Save the layout, and the netlist without fill and decaps

@@ -53,6 +53,24 @@ wellfleet_fec-compact-eco3,setup_slack_ns,0.521802
 wellfleet_fec-compact-eco3,synth_cells,21107
 wellfleet_fec-compact-eco3,timed_endpoints,27600
 wellfleet_fec-compact-eco3,wire_length_um,2.62738e+06
+wellfleet_fec-compact-eco4,bench_acs_units,32
+wellfleet_fec-compact-eco4,bench_cycles_per_bit,4
+wellfleet_fec-compact-eco4,bench_peak_from_ns,4.27612e+06
+wellfleet_fec-compact-eco4,bench_peak_to_ns,4.28049e+06
+wellfleet_fec-compact-eco4,cell_area_um2,616916
+wellfleet_fec-compact-eco4,core_area_um2,8.05224e+06
+wellfleet_fec-compact-eco4,decode_rate_ratio,1
+wellfleet_fec-compact-eco4,die_area_um2,8.40814e+06
+wellfleet_fec-compact-eco4,excepted_endpoints,220
+wellfleet_fec-compact-eco4,exceptions,9
+wellfleet_fec-compact-eco4,hold_slack_ns,0.100763
+wellfleet_fec-compact-eco4,max_delays_ns,11.43
+wellfleet_fec-compact-eco4,period_ns,11.43
+wellfleet_fec-compact-eco4,power_mw,27.3473
+wellfleet_fec-compact-eco4,setup_slack_ns,0.521802
+wellfleet_fec-compact-eco4,synth_cells,21107
+wellfleet_fec-compact-eco4,timed_endpoints,27600
+wellfleet_fec-compact-eco4,wire_length_um,2.62738e+06
 wellfleet_fec-eco1,bench_acs_units,32
 wellfleet_fec-eco1,bench_cycles_per_bit,4
 wellfleet_fec-eco1,bench_peak_from_ns,4.27612e+06
@@ -107,3 +125,21 @@ wellfleet_fec-eco3,setup_slack_ns,0.434191
 wellfleet_fec-eco3,synth_cells,21107
 wellfleet_fec-eco3,timed_endpoints,27600
 wellfleet_fec-eco3,wire_length_um,2.50248e+06
+wellfleet_fec-eco4,bench_acs_units,32
+wellfleet_fec-eco4,bench_cycles_per_bit,4
+wellfleet_fec-eco4,bench_peak_from_ns,4.27612e+06
+wellfleet_fec-eco4,bench_peak_to_ns,4.28049e+06
+wellfleet_fec-eco4,cell_area_um2,611901
+wellfleet_fec-eco4,core_area_um2,9.86487e+06
+wellfleet_fec-eco4,decode_rate_ratio,1
+wellfleet_fec-eco4,die_area_um2,1.02864e+07
+wellfleet_fec-eco4,excepted_endpoints,220
+wellfleet_fec-eco4,exceptions,9
+wellfleet_fec-eco4,hold_slack_ns,0.11145
+wellfleet_fec-eco4,max_delays_ns,11.43
+wellfleet_fec-eco4,period_ns,11.43
+wellfleet_fec-eco4,power_mw,27.1805
+wellfleet_fec-eco4,setup_slack_ns,0.434191
+wellfleet_fec-eco4,synth_cells,21107
+wellfleet_fec-eco4,timed_endpoints,27600
+wellfleet_fec-eco4,wire_length_um,2.50248e+06
