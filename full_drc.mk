@@ -2,9 +2,9 @@
 
 FULL_DRC_SETS = eco4 compact-eco4
 FULL_DRC_DIR ?= build/full_drc
-# The extra rules run in one KLayout process beside the main rules' parts. On release 1.4's main block with
-# two cores the run's processes held up to 11.4 GB together, 8.3 GB of it in the extra rules' process.
-FULL_DRC_CORES ?= 2
+# With eight cores the extra rules run in six parts beside the main rules' parts. On ECO 4's main block
+# that took 59 minutes and 17.5 GB, against 93 minutes and 11.4 GB at two cores on ECO 3's.
+FULL_DRC_CORES ?= 8
 RELEASE_GDS_SUMS ?= signoff/release-1.4.sha256
 
 FULL_DRC_CONFIG_eco4 = signoff/$(DESIGN_NAME)_eco4_full_drc.toml

@@ -5,11 +5,12 @@ OWN_CHECKS = utilization clock_tree power_grid tm2_spacing four_state scan_shift
 
 .PHONY: signoff signoff-plan extra-drc own-checks main-own-checks $(addprefix own-,$(OWN_CHECKS))
 
-# Release 1.0's layout, then ECO 1 on it, ECO 2 on that and ECO 3 on that, and the compact derivative with
-# its ECO 3, each signed off with its own configuration and own checks, with the kit's extra DRC rules and
-# the shift-mode power on both ECO 3 layouts. Every large job runs under one memory budget: a job starts
-# only when its listed peak, with the margin, fits beside the jobs that run. Each job's log is in
-# build/jobs/, and build/jobs/summary.tsv gives its exit code and measured peak.
+# Release 1.0's layout, then ECO 1 on it, ECO 2 on that, ECO 3 on that and ECO 4 on that, and the compact
+# derivative with its ECO 3 and ECO 4, each signed off with its own configuration and own checks, with the
+# shift power on every ECO 3 and ECO 4 layout and the kit's extra DRC rules on both ECO 4 layouts. Every
+# large job runs under one memory budget: a job starts only when its listed peak, with the margin, fits
+# beside the jobs that run. Each job's log is in build/jobs/, and build/jobs/summary.tsv gives its exit
+# code and measured peak.
 SIGNOFF_JOBS ?= flow/signoff_jobs.toml
 SIGNOFF_JOB_DIR ?= build/jobs
 SIGNOFF_MARGIN ?= 1.05
