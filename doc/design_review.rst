@@ -6,8 +6,9 @@ second time later, by reading it with concrete cases: ordinary operation,
 limits and mode changes, and the budgets. R14 to R17 come from the same
 reading of the plan for release 1.2, the clock entry and the reset tree, and R18 to R23 from the
 reading of the plan for release 1.3, the compact derivative. R24 to R28 come from the reading of the
-plan for release 1.4, the crosstalk cures, the views and the timed simulation, and R29 to R33 from the
-reading of the plan for release 1.5, the tape-out checks. Each finding below has its failing
+plan for release 1.4, the crosstalk cures, the views and the timed simulation, R29 to R33 from the
+reading of the plan for release 1.5, the tape-out checks, and R34 to R37 from the reading of the plan for
+release 1.6, the decoupling cells. Each finding below has its failing
 case, the fix that the plan and the design now carry, and the test or run
 that covers it.
 
@@ -329,3 +330,39 @@ that covers it.
        functional power and drop within 0.5% and 1%.
      - The shift-power check and its calibration in the ECO 3 own checks;
        runs/shift-power-1.rst
+   * - R34
+     - Tiles bounded by Metal5 straps, which the grid lacks, become full-height
+       columns between TopMetal1 straps, so decap for the southeast decoders
+       could sit 2.5 mm north beside the supply bus, and the strips over a
+       2048x64 SRAM hold no free site.
+     - high
+     - Tiles are squares of one TopMetal1 strap pitch, 180 by 180 um, on a
+       fixed grid from the core's origin, on both products.
+     - The per-tile table of each ECO 4 layout (tiles.tsv); runs/eco4-1.rst
+   * - R35
+     - Sizing for the functional peak alone leaves out scan shift, which
+       switches 754 pF a cycle against 215 pF, every flip-flop on one edge.
+     - high
+     - Each tile is sized for the larger of its functional and its shift
+       switched capacitance, each from its own per-instance power, and the
+       bound is given per tile for both modes, with the shortfall listed.
+     - ECO 4's sizing figures; runs/eco4-1.rst
+   * - R36
+     - With only the full DRC, the sums, the shift power, the timed
+       simulation and the hand-off moved to ECO 4, the handed-over GDS would
+       lack the clock, reset, noise, drop, EM, TopMetal2 and scan checks, and
+       the hand-off's IR and EM reports would come from a layout without
+       the decaps.
+     - medium
+     - ECO 4 runs every own check of ECO 3 on its own sign-off run, and the
+       hand-off's IR, EM and tap-current reports come from ECO 4.
+     - The release run; runs/release-8.rst
+   * - R37
+     - make gds-sums compares with release 1.4's recorded sums, which ECO 4's
+       GDS cannot match, while dropping the comparison leaves no check that
+       ECO 3's GDS still rebuilds byte for byte.
+     - low
+     - On ECO 4 the sums tie the full DRC's input, the sign-off's input and the
+       hand-off file and manifest together, and ECO 3's sign-off GDS is still
+       compared with release 1.4's sums.
+     - make gds-sums in the release run; runs/release-8.rst

@@ -5,7 +5,8 @@ Wellfleet-FEC is delivered as a hard block, ``wellfleet_fec``, with its own supp
 entry and scan chains. This note gives what the chip level must provide and what the views give
 you. The ports and registers are specified in :doc:`interface`. The figures below come from the
 release run of release 1.2, release-4, on commit 40f40de, those of the compact derivative from its
-sign-off in release 1.3's run, release-5, and those of release 1.4 from its run, release-6.
+sign-off in release 1.3's run, release-5, those of release 1.4 from its run, release-6, and those of
+release 1.6 from its run, release-8.
 
 Release 1.2
 -----------
@@ -143,6 +144,51 @@ kit's flip-flop models check the scan data pin whatever ``scan_en`` is, and the 
 flip-flop of chain 7 takes its scan data from the lockup latch, which follows ``clk``. Such a check in
 functional mode is no fault, since the constraints hold ``scan_en`` at 0. The SRAM models carry
 negative setup limits, which a simulator that cannot solve them may take as zero.
+
+Release 1.6
+-----------
+
+Release 1.6 is ECO 4 on both ECO 3 layouts, ``wellfleet_fec-eco4`` and ``wellfleet_fec-compact-eco4``,
+and these are the tape-out. ECO 4 puts decap cells where ECO 3 had plain fill and changes nothing
+else: the function, the netlist, the ports, the pins, the outline, the grid and its taps, every wire
+and the clock trees are ECO 3's, so the pin tables and the clock and reset figures hold unchanged. The
+hand-off sets are built from ECO 4 (``build/handoff/wellfleet_fec-eco4/`` and
+``build/handoff/wellfleet_fec-compact_eco4/``), with IR, EM and tap-current reports from ECO 4's own
+sign-off run. Swap each product's views for its release 1.6 set as a whole.
+
+.. list-table:: On-die decoupling, typical corner
+   :header-rows: 1
+
+   * - Figure
+     - Main block
+     - Compact derivative
+   * - Decap cells, capacitance
+     - 116,032, 4.01 nF
+     - 85,992, 2.94 nF
+   * - Decap leakage added
+     - 89 uW
+     - 66 uW
+   * - Switched capacitance a cycle, functional peak and scan shift
+     - 215 pF, 754 pF
+     - 217 pF, 769 pF
+   * - Shortfall against ten times the switched capacitance, tile by tile
+     - 3.96 nF in 123 tiles
+     - 5.16 nF in 158 tiles
+
+The block's own decap holds the charge of a functional edge within a charge-sharing bound of 8.2% of
+the supply on the main block and 19.9% on the derivative in the worst tile, and of a shift edge within
+19.2% and 23.2% outside the 2048x64 SRAM columns, where no free site lies within one tile
+(:doc:`power_grid`, Decoupling). These are estimates that leave out the intrinsic capacitance and the
+grid. Dynamic drop is not analysed, so provide the chip's own decoupling near the taps, and do not
+shift faster than 25 MHz.
+
+Two weaknesses of test have no check in the project and stay open:
+
+- The SRAM wrappers tie the macros' BIST ports inactive, so the 14 memories have no test access from
+  the block's ports. A memory fault is found only by functional patterns.
+- In scan shift the SRAMs are accessed at random, 5.5 to 6.7 accesses a cycle across the 14 macros in
+  the shift workload, so their contents are lost and their outputs are not held for capture. Patterns
+  must not rely on memory contents or treat the macros' outputs as known.
 
 Views
 -----

@@ -259,3 +259,102 @@ so the grid sized for the functional peak covers scan shift at 25 MHz. The drop 
 current, and on the main block it reaches 2% on ``VSS`` at a shift clock of about 58 MHz (61.5 MHz on
 the derivative). The SRAM figures rest on the kit's typical-corner Liberty, which has power tables of
 its own. Dynamic drop at the shift clock's edges, when every flip-flop switches at once, is not covered.
+
+Decoupling
+----------
+
+Release 1.6 places decap cells in the free rows of both products as ECO 4 (:doc:`specification`,
+ECO 4). Until then the free sites held plain fill, and the only decoupling was the intrinsic
+capacitance of idle cells, the SRAMs and the grid.
+
+Each decap master's capacitance between ``VDD`` and ``VSS`` comes from an ngspice run of the kit's cell
+netlist with the kit's models, a 1.2 V bias and a small signal at 1 MHz (``make decap-capacitance``,
+``runs/decap-capacitance-1.rst``).
+
+.. list-table:: Decap cells at 1.2 V
+   :header-rows: 1
+
+   * - Cell
+     - Width
+     - Capacitance, typical (slow, fast)
+     - Gate leakage, typical (slow, fast)
+   * - ``sg13g2_decap_8``
+     - 3.36 um, 7 sites
+     - 35.48 fF (33.92, 36.93)
+     - 0.67 nA (0.33, 1.38)
+   * - ``sg13g2_decap_4``
+     - 1.92 um, 4 sites
+     - 17.92 fF (17.14, 18.65)
+     - 0.33 nA (0.16, 0.68)
+
+The core is divided into tiles of one TopMetal1 strap pitch, 180 by 180 um, from the core's origin.
+A tile's switched capacitance is the larger of two figures, each the power of the instances in the
+tile over V^2 f at 1.2 V. The first is the functional peak at 87.5 MHz, from the per-instance power of
+ECO 3's sign-off run. The second is the worst scan shift pattern at 25 MHz, from the shift workload on
+ECO 3's netlist. An instance's power is shared among the tiles that its outline covers, so an SRAM's
+power is spread over its area. The target of a tile is ten times its switched capacitance. It is placed
+inside the tile as far as the tile's free sites allow, and the rest in the neighbouring tiles with room
+to spare, most room first. What is left after that is the tile's shortfall. The sizing is the design's
+own rule, not a sign-off limit.
+
+Scan shift sets nearly every target, since every clock gate is open and every flip-flop switches on
+the same edge. The spine between the first two SRAM columns switches 14 to 18 pF a tile in shift
+against 20 to 67 pF of room in the tile, and its neighbours are SRAMs, so its tiles fall short by up
+to 157 pF each. The middle tiles of the three 2048x64 SRAM columns have no free site within one tile at all.
+
+.. list-table:: ECO 4 sizing and placement (typical corner)
+   :header-rows: 1
+
+   * - Figure
+     - Main block
+     - Compact derivative
+   * - Switched capacitance, functional peak and shift
+     - 215.0 pF, 753.5 pF
+     - 216.5 pF, 768.5 pF
+   * - Sum of the tile targets
+     - 7,972 pF
+     - 8,102 pF
+   * - Decap room on the free sites
+     - 11,102 pF
+     - 6,140 pF
+   * - Decap placed
+     - 4,012 pF: 110,081 ``decap_8``, 5,951 ``decap_4``
+     - 2,944 pF: 79,926 ``decap_8``, 6,066 ``decap_4``
+   * - Shortfall
+     - 3,961 pF in 123 tiles
+     - 5,159 pF in 158 tiles
+   * - Decap leakage at the typical corner
+     - 89 uW
+     - 66 uW
+
+Each layout's ``tiles.tsv`` in its ``eco4_final`` folder lists every tile with its switched
+capacitance in both modes, target, room, shortfall and bounds.
+
+The charge-sharing bound on a tile's droop is the supply times the tile's switched capacitance over
+that capacitance plus the decap placed within one tile of it. It takes no charge from the grid during
+the edge and leaves the intrinsic capacitance out, so it is an estimate, and a high one. Neighbours that
+switch on the same edge draw on the same decap, so ``tiles.tsv`` also gives the bound with the tile's
+own allotment alone.
+
+.. list-table:: Charge-sharing bound (estimate), tiles that switch 1 pF or more
+   :header-rows: 1
+
+   * - Figure
+     - Main block
+     - Compact derivative
+   * - Functional peak: tiles, within 9.1%, worst
+     - 52, 52, 8.2% (tile 6,6 at 1100, 1103 um)
+     - 56, 53, 19.9% (tile 15,8 at 2720, 1463 um)
+   * - Shift: tiles, within 9.1%, weighted mean
+     - 197, 142, 14.2%
+     - 199, 130, 15.9%
+   * - Shift: tiles with no decap within one tile
+     - 40 (60.8 pF), in the 2048x64 SRAM columns
+     - 41 (64.1 pF), in the 2048x64 SRAM columns
+   * - Shift: worst tile with decap in reach
+     - 19.2% (tile 6,2 at 1100, 383 um)
+     - 23.2% (tile 15,7 at 2720, 1283 um)
+
+A tile whose decap meets its target has a bound of 9.1% (one part in eleven). The SRAM columns' bound
+of 100% only says that the shift charge of those macros must come from their own capacitance and the
+grid. Dynamic drop is not analysed, since no tool on this machine solves it.

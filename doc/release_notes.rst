@@ -37,6 +37,10 @@ releases before it byte for byte. The run records are in ``runs/``.
      - 4c6640f (sign-off code of 29460b9)
      - the same six, with the full DRC and the shift power on both ECO 3 layouts
      - release-7
+   * - 1.6
+     - release run not finished
+     - and ``wellfleet_fec-eco4``, ``wellfleet_fec-compact-eco4``, the tape-out, with the full DRC on both
+     - release-8
 
 Release 1.0
 -----------
@@ -108,3 +112,18 @@ the checks that a tape-out review asks beyond the sign-off command's release bar
 - ``make signoff`` runs every large job under one memory budget and logs each job's exit code and
   peak and the kernel's out-of-memory kills. Release-7 gave every result in one run of 153 minutes with
   no kill (``runs/release-7.rst``).
+
+Release 1.6
+-----------
+
+ECO 4, on both ECO 3 layouts, replaces plain fill with decap cells and changes no function, logic
+cell, signal or clock wire, pin or grid shape. Each 180 um tile gets ten times the larger of its
+functional and its scan shift switched capacitance, inside the tile where it has room and in its
+neighbours within one tile after that. The main block takes 116,032 decaps (4.01 nF) and the derivative
+85,992 (2.94 nF). Both fall short of their targets, by 3.96 nF in 123 tiles and 5.16 nF in 158, mostly
+in shift and where the logic lies between SRAM columns. A Metal1 spacing query on the database chooses
+the sites. With the kit's spacing it refused none, and on both products a trial with decaps on every
+free site gave no marker in the router's checker or the DRC deck. The full DRC, the hand-off sets and their IR and EM
+reports now come from ECO 4, which runs every own check of ECO 3, and the GDS sums tie ECO 4's files
+together and ECO 3's to release 1.4's sums (``runs/decap-capacitance-1.rst``, ``runs/eco4-1.rst``,
+``runs/release-8.rst``).

@@ -912,3 +912,37 @@ which take asynchronous inputs by design, and from each reset's assertion until 
 release, while registers clear at any point of the cycle. The scan data pins' checks are left out of
 the functional runs, because the kit's models check them whatever ``scan_en`` is. :doc:`verification`
 lists the exemptions, the faults that must fail the run and the run times.
+
+Decoupling (release 1.6)
+------------------------
+
+Release 1.6 makes no change of function, logic, wiring or limit. It applies ECO 4 to both ECO 3
+layouts, as ``wellfleet_fec-eco4`` and ``wellfleet_fec-compact-eco4``, and puts decap cells where
+ECO 3 had plain fill. ECO 4's layouts are the tape-out. The sizing, its figures and the bounds are in
+:doc:`power_grid`, Decoupling. ``flow/eco4_decap.tcl`` runs these steps on ECO 3's final database:
+
+#. Remove every fill cell and keep the free runs of sites that they covered.
+#. Collect the Metal1 shapes that a decap could meet: the routing's wires, patches and the bottoms
+   of its vias on Metal1, and the pins and obstructions of the placed cells, without their rails.
+#. For each row and decap master, find the origins where a decap finger keeps the technology LEF's
+   Metal1 spacing to every such shape: 0.18 um, or 0.22 um where a shape 0.3 um wide or more runs
+   beside the other for 1 um or more, and 0.22 um on every side of a shape in the next row.
+#. Along each free run, take an ``sg13g2_decap_8`` site wherever one fits, then an ``sg13g2_decap_4``
+   in the gaps left, and give each candidate to the 180 um tile that holds its centre.
+#. Size each tile, lend to its neighbours and choose each tile's decaps evenly spread over its
+   candidates, the larger master first.
+#. Place the decaps, fill every gap left with plain fill, connect the supplies, and write the
+   database and the netlist, which leaves out the fill and the decaps and equals ECO 3's.
+
+No net is routed again. A trial (``make eco4-trial``) places decaps on every free site without the
+query, for the record (``runs/eco4-1.rst``). With the kit's spacing the query refused no site on
+either product, because the cells keep their Metal1 clear of their edges and the router's Metal1 stays
+on the pins. Run on the main block with a spacing of 0.40 um, it refused 5,656 positions and placed
+114,490 decaps in place of 116,032, so it does act where shapes come close.
+
+``signoff/wellfleet_fec_eco4.toml`` and ``signoff/wellfleet_fec_compact_eco4.toml`` compare each
+result with ECO 3's final layout and hold the ports, logic, pins, pin order, outline, placement,
+clock tree and every routing and via layer. The check does not count fill cells, so the removed fill
+needs no exception, and the decaps are not counted as added cells. No cell may move, none be added
+and no net be routed again. LVS compares the decaps with the rest. Every own check of ECO 3 runs on
+ECO 4's sign-off run, and the kit's extra DRC rules run on its GDS in the release run.

@@ -245,6 +245,22 @@ there. The first sign-off of release 1.2's ECO 3 layout found that net ``net1320
 router's own extraction had not shown, was named on the sign-off's parasitics, which is why the rounds
 read OpenROAD's extraction (runs/eco3-2.rst).
 
+ECO 4
+-----
+
+Release 1.6 adds decap and fill cells only, so ``signoff/wellfleet_fec_eco4.toml`` and
+``signoff/wellfleet_fec_compact_eco4.toml`` run the same patched RTL, vectors and bench as ECO 3 and
+hold ports, logic, pins, pin order, outline, placement, clock tree and every routing and via layer of
+ECO 3's final layout. Their goals allow no cell moved, none added and no net routed again. Each runs
+every own check of ECO 3 on its own sign-off run, and the release run adds the kit's extra DRC rules on
+its final GDS. The own checks' faults stay in the ECO 3 configurations, since the checks and their
+scripts are the same.
+
+The trial of decaps on every free site without the spacing query was meant as a fault of these
+configurations, but neither the router's checker nor the DRC deck gave a marker on it, so it could not
+be one (``runs/eco4-1.rst``). The spacing query was seen to refuse positions when its spacing was raised
+to 0.40 um.
+
 Equivalence
 -----------
 
@@ -429,3 +445,7 @@ Not verified
 * The router's noise estimate for nets ahead of clock pins, which it does not give.
 * A lockup latch of the wrong polarity passes the zero-delay scan shift run; only shift-mode
   timing analysis shows it.
+* The SRAMs have no test access from the block's ports, since the wrappers tie their BIST ports
+  inactive, and scan shift accesses them at random, so their contents are lost and their outputs are not
+  held for capture.
+* Dynamic drop, and the decaps' effect on it, which no tool on this machine solves.

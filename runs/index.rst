@@ -391,6 +391,26 @@ the runs that decided something follow the table.
      - 0
      - 30,817
      - 54.88%
+   * - decap-capacitance-1
+     - e8bd750
+     - the decap cells' capacitance and leakage between the supplies at three corners, from ngspice
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - eco4-1
+     - 5fe489a to a58d95f
+     - ECO 4 on both ECO 3 layouts: tile sizing, the spacing query, the trial without it, the rehearsal sign-offs and the measured peaks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 30,817
+     - 54.88%
 
 Records
 -------
@@ -430,3 +450,5 @@ Records
    shift-power-1
    extra-drc-3
    release-7
+   decap-capacitance-1
+   eco4-1

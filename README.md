@@ -6,17 +6,17 @@ convolutional code and the RS(204,188) code, and delivers 188-byte transport pac
 block, `wellfleet_fec`, in IHP SG13G2 at 87.5 MHz, with about 21,100 synthesized standard cells and 14
 single-port SRAMs, in two products: the main block's 1.4:1 die and the compact derivative's square one.
 
-![Routed layout of the main block](runs/eco3.png)
+![Routed layout of the main block's tape-out, ECO 4](runs/eco4.png)
 
-**Status: release 1.5, signed off.** Release 1.5 adds tape-out checks to release 1.4's layouts and changes no
-layout, function or limit. It is commit 4c6640f, whose sign-off code is that of 29460b9: 4c6640f only
-adds three make includes to ECO 1's patched copy, which CI's ECO 1 step needs. One run of `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of 29460b9 with an empty build folder (153 minutes, no out-of-memory kill) gave `SIGNOFF PASS` for
-all six layouts: `wellfleet_fec` (release 1.0), `-eco1` (1.1), `-eco2` (1.2), `-compact` (1.3),
-and `-eco3` and `-compact-eco3`, release 1.4's layouts, which are this release's. Every own check passed, the kit's extra DRC rules found no
-marker on either ECO 3 layout, and `make handoff` built both sets with their read-backs passing and
-showed one GDS for every check (run release-7, `runs/release-7.rst`). The layouts equal release 1.4's
-byte for byte. The release history is in `doc/release_notes.rst`.
+**Status: release 1.5 is the signed-off release; release 1.6 is built, and its release run has not
+finished.** Release 1.6 adds decap cells to release 1.4's two layouts as ECO 4 (`wellfleet_fec-eco4` and
+`wellfleet_fec-compact-eco4`, to be the tape-out) and changes no function, logic cell, wire, pin or grid
+shape. In rehearsal runs on commits 5fe489a to a58d95f, the sign-off command passed every check on both ECO 4
+layouts but three that the configurations then changed (a fill exception that the frozen check never
+needs, a trial fault that nothing catches, and the figures not yet recorded), the kit's extra DRC rules
+found no marker on either, and every own check passed on the derivative's ECO 4 (`runs/eco4-1.rst`). Release 1.5, commit 4c6640f, remains the signed-off
+release: its run release-7 gave `SIGNOFF PASS` for all six earlier layouts (`runs/release-7.rst`). The
+release history is in `doc/release_notes.rst`.
 
 ## Targets and results
 
@@ -68,6 +68,17 @@ Power, drop and the current per tap are in `doc/power_grid.rst`, what chip integ
 
 ## Open items
 
+- ECO 4's decap falls short of the design's own sizing rule, ten times each tile's switched capacitance
+  within one tile: by 3.96 nF in 123 of the main block's tiles and 5.16 nF in 158 of the derivative's,
+  mostly in scan shift, in the spine between SRAM columns and inside the 2048x64 SRAM columns, which have
+  no free site within one tile. The charge-sharing bound is an estimate, and dynamic drop is not
+  analysed (`doc/power_grid.rst`, Decoupling).
+- The SRAM wrappers tie the macros' BIST ports inactive, so the 14 memories have no test access from the
+  block's ports. In scan shift the SRAMs are accessed at random (5.5 to 6.7 accesses a cycle in the shift
+  workload), so their contents are lost and their outputs are not held for capture.
+- The trial of decaps on every free site gave no marker, so the flow's comment in `flow/route.tcl` that
+  decap cells break the kit's Metal1 spacing rule does not hold for these layouts. It stays, so that
+  releases 1.0 to 1.5 rebuild byte for byte.
 - The Mode 3 table was typed in from an open-source receiver and has not been compared with the
   standard's printed table, and the delay adjustments behind the frame-start rules were not confirmed
   against the standard. Both must be settled before tape-out (`doc/integration.rst`).
@@ -82,27 +93,28 @@ Power, drop and the current per tap are in `doc/power_grid.rst`, what chip integ
   with the dates of their headers blanked, since the command writes the time into them.
 - The shift workload starts every register at a random value, as at power-up, because from unknown
   starts the first load writes unknown words into the SRAMs. Four patterns of one seed were run.
-- A sign-off run peaks at about 18 GB, so the release run holds two at a time and took 153 minutes.
 - Not checked: the density rules (the block has no metal fill), dynamic drop, glitch power, and the
   timed simulation on releases 1.0 to 1.3.
 
 ## Using it
 
 The project needs the installed tools that `tools/README.rst` lists (synthesis, layout, simulation
-and equivalence), OpenROAD, Verilator, Yosys with SymbiYosys and Z3, KLayout, the IHP SG13G2 kit in
+and equivalence), OpenROAD, Verilator, Yosys with SymbiYosys and Z3, KLayout, ngspice, the IHP SG13G2 kit in
 `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, and the `signoff` command, which is the project's
 sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, vector regeneration, testbench with coverage and mutants, unit benches, ECO 1's patched bench, the configurations of ECO 2, the derivative, both ECO 3s and both full DRCs, and both flows through global placement with their checks and equivalence (about 18 minutes) |
-| `make signoff` | Every layout from synthesis to GDS, the sign-off command on each of the six, the own checks, the full DRC on both ECO 3 layouts and the shift power, as jobs under one memory budget (`SIGNOFF_FLAGS=--release` for the release bars; `make signoff-plan` lists the jobs, `SIGNOFF_ONLY="JOB ..."` runs some); each job's log and peak are in `build/jobs/` |
-| `make handoff` | After `make signoff`: the hand-off sets of both ECO 3 layouts in `build/handoff/` (GDS, LEF, Liberty per mode and corner, SPEF and SDF per corner, netlist, SDC per mode, IR and EM reports, checksums), the views read back, and `make gds-sums` |
-| `make final`, `make eco1`, `make eco2`, `make eco3` | Release 1.0's layout and the ECOs on it, each to GDS with its picture |
-| `make compact`, `make compact-eco3` | The compact derivative and its ECO 3 |
-| `make NAME-signoff` | One layout's sign-off and own checks (`main`, `eco1`, `eco2`, `eco3`, `compact`, `compact-eco3`) |
-| `make full-drc-eco3`, `make full-drc-compact-eco3` | The kit's extra DRC rules on an ECO 3 layout's final GDS, about 100 minutes at two cores |
-| `make gds-sums` | The GDS sums of the full DRC, the sign-off, the hand-off set and release 1.4, and the two DRC runs' checked copies |
+| `make ci` | The test command: model self-test, vector regeneration, testbench with coverage and mutants, unit benches, ECO 1's patched bench, the configurations of ECO 2, the derivative, both ECO 3s, both ECO 4s and their full DRCs, and both flows through global placement with their checks and equivalence (about 20 minutes) |
+| `make signoff` | Every layout from synthesis to GDS, the sign-off command on each of the eight, the own checks, the shift power and the full DRC on both ECO 4 layouts, as jobs under one memory budget (`SIGNOFF_FLAGS=--release` for the release bars; `make signoff-plan` lists the jobs, `SIGNOFF_ONLY="JOB ..."` runs some); each job's log and peak are in `build/jobs/` |
+| `make handoff` | After `make signoff`: the hand-off sets of both ECO 4 layouts in `build/handoff/` (GDS, LEF, Liberty per mode and corner, SPEF and SDF per corner, netlist, SDC per mode, IR and EM reports, checksums), the views read back, and `make gds-sums` |
+| `make final`, `make eco1`, `make eco2`, `make eco3`, `make eco4` | Release 1.0's layout and the ECOs on it, each to GDS with its picture |
+| `make compact`, `make compact-eco3`, `make compact-eco4` | The compact derivative and its ECOs |
+| `make eco4-trial`, `make compact-eco4-trial` | ECO 4 with decaps on every free site and no spacing query, for the record |
+| `make decap-capacitance` | The decap cells' capacitance and leakage from ngspice, which ECO 4's sizing reads |
+| `make NAME-signoff` | One layout's sign-off and own checks (`main`, `eco1`, `eco2`, `eco3`, `eco4`, `compact`, `compact-eco3`, `compact-eco4`) |
+| `make full-drc-eco4`, `make full-drc-compact-eco4` | The kit's extra DRC rules on an ECO 4 layout's final GDS |
+| `make gds-sums` | ECO 4's GDS sums across the full DRC, the sign-off and the hand-off set, and ECO 3's against release 1.4's |
 | `make gls` | The timed gate-level simulation at the slow, typical and fast corners (`GLS_NETLIST`, `GLS_SDF_DIR`, `GLS_SIGNOFF_DIR`), with `make gls-fault` and `make gls-nochecks`, which must fail |
 | `make shift-workload`, `make shift-power` | The scan shift workload of a netlist and its power and drop (`SHIFT_NETLIST`, `SHIFT_DIR`, `SHIFT_LAYOUT`, `SHIFT_SIGNOFF_DIR`), with `make shift-power-calibration` and `make shift-workload-bad` |
 | `make shift-hold`, `make reset-timing` | Shift-mode hold and crossings, and recovery and removal, from a sign-off run's parasitics |
