@@ -264,7 +264,7 @@ Decoupling
 ----------
 
 Release 1.6 places decap cells in the free rows of both products as ECO 4 (:doc:`specification`,
-ECO 4). Until then the free sites held plain fill, and the only decoupling was the intrinsic
+Decoupling). Until then the free sites held plain fill, and the only decoupling was the intrinsic
 capacitance of idle cells, the SRAMs and the grid.
 
 Each decap master's capacitance between ``VDD`` and ``VSS`` comes from an ngspice run of the kit's cell
@@ -288,6 +288,7 @@ netlist with the kit's models, a 1.2 V bias and a small signal at 1 MHz (``make 
      - 0.33 nA (0.16, 0.68)
 
 The core is divided into tiles of one TopMetal1 strap pitch, 180 by 180 um, from the core's origin.
+Tile c,r has its lower-left corner c and r tile pitches from that origin.
 A tile's switched capacitance is the larger of two figures, each the power of the instances in the
 tile over V^2 f at 1.2 V. The first is the functional peak at 87.5 MHz, from the per-instance power of
 ECO 3's sign-off run. The second is the worst scan shift pattern at 25 MHz, from the shift workload on
@@ -343,8 +344,8 @@ own allotment alone.
      - Main block
      - Compact derivative
    * - Functional peak: tiles, within 9.1%, worst
-     - 52, 52, 8.2% (tile 6,6 at 1100, 1103 um)
-     - 56, 53, 19.9% (tile 15,8 at 2720, 1463 um)
+     - 52, 52, 8.2% (tile 6,6, from (1100, 1103) um)
+     - 56, 53, 19.9% (tile 15,8, from (2720, 1463) um)
    * - Shift: tiles, within 9.1%, weighted mean
      - 197, 142, 14.2%
      - 199, 130, 15.9%
@@ -352,8 +353,8 @@ own allotment alone.
      - 40 (60.8 pF), in the 2048x64 SRAM columns
      - 41 (64.1 pF), in the 2048x64 SRAM columns
    * - Shift: worst tile with decap in reach
-     - 19.2% (tile 6,2 at 1100, 383 um)
-     - 23.2% (tile 15,7 at 2720, 1283 um)
+     - 19.2% (tile 6,2, from (1100, 383) um)
+     - 23.2% (tile 15,7, from (2720, 1283) um)
 
 A tile whose decap meets its target has a bound of 9.1% (one part in eleven). The SRAM columns' bound
 of 100% only says that the shift charge of those macros must come from their own capacitance and the
