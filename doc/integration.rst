@@ -154,7 +154,9 @@ else: the function, the netlist, the ports, the pins, the outline, the grid and 
 and the clock trees are ECO 3's, so the pin tables and the clock and reset figures hold unchanged. The
 hand-off sets are built from ECO 4 (``build/handoff/wellfleet_fec-eco4/`` and
 ``build/handoff/wellfleet_fec-compact_eco4/``), with IR, EM and tap-current reports from ECO 4's own
-sign-off run. Swap each product's views for its release 1.6 set as a whole.
+sign-off run. Swap each product's views for its release 1.6 set as a whole. The main block's tap
+currents at peak on ECO 4 are within 0.08 mA of those under Supply, and its peak power is 27.18 mW
+(27.35 mW on the derivative), the decaps' leakage included.
 
 .. list-table:: On-die decoupling, typical corner
    :header-rows: 1

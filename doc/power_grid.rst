@@ -356,6 +356,15 @@ own allotment alone.
      - 19.2% (tile 6,2, from (1100, 383) um)
      - 23.2% (tile 15,7, from (2720, 1283) um)
 
+On the sign-off's static solve the decaps add 0.09 mW of leakage on the main block (27.09 to 27.18 mW)
+and 0.07 mW on the derivative (27.28 to 27.35 mW). The worst static drops moved by up to 0.02 points,
+and on the main block the grid-current check finds 53.5% of the DC limit at peak (66.8% at 1.25 times)
+on a VDD Metal1 rail of the west band at y = 1485.5 um, against 19.9% on ECO 3. The rail and the
+currents drawn are the same, so the solver's model of the rails changed with the decaps' pins. The
+cause was not traced further, and the figure stays within the 70% that the specification allows. In
+scan shift the same rail is the worst strap, at 30.5% of its limit on ECO 4 against 11.8% on ECO 3, and
+the shift power of the worst pattern rose from 27.13 to 27.22 mW (0.767% and 0.847% drop).
+
 A tile whose decap meets its target has a bound of 9.1% (one part in eleven). The SRAM columns' bound
 of 100% only says that the shift charge of those macros must come from their own capacitance and the
 grid. Dynamic drop is not analysed, since no tool on this machine solves it.

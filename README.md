@@ -8,21 +8,21 @@ single-port SRAMs, in two products: the main block's 1.4:1 die and the compact d
 
 ![Routed layout of the main block's tape-out, ECO 4](runs/eco4.png)
 
-**Status: release 1.5 is the signed-off release; release 1.6 is built, and its release run has not
-finished.** Release 1.6 adds decap cells to release 1.4's two layouts as ECO 4 (`wellfleet_fec-eco4` and
-`wellfleet_fec-compact-eco4`, to be the tape-out) and changes no function, logic cell, wire, pin or grid
-shape. In rehearsal runs on commits 5fe489a to a58d95f, the sign-off command passed every check on both ECO 4
-layouts but three that the configurations then changed (a fill exception that the frozen check never
-needs, a trial fault that nothing catches, and the figures not yet recorded), the kit's extra DRC rules
-found no marker on either, and every own check passed on the derivative's ECO 4 (`runs/eco4-1.rst`). Release 1.5, commit 4c6640f, remains the signed-off
-release: its run release-7 gave `SIGNOFF PASS` for all six earlier layouts (`runs/release-7.rst`). The
-release history is in `doc/release_notes.rst`.
+**Status: release 1.6, in its release run.** Release 1.6 adds decap cells to release 1.4's two layouts
+as ECO 4 (`wellfleet_fec-eco4` and `wellfleet_fec-compact-eco4`, the tape-out) and changes no function,
+logic cell, wire, pin or grid shape. Its release run, release-8, is `make signoff SIGNOFF_FLAGS=--release`
+on a clean checkout of a58d95f, the sign-off code of this commit. When this commit was made it had given
+`SIGNOFF PASS` for seven of the eight layouts, both ECO 4 layouts among them, 0 markers of the kit's
+extra DRC rules on the main block's ECO 4, and every own check that had run, with no out-of-memory kill;
+the sign-off of `wellfleet_fec-compact` (release 1.3), the derivative's full DRC and the last own checks
+were still running (`runs/release-8.rst`). Until that run ends, release 1.5 (commit 4c6640f, run
+release-7) is the last release signed off in full. The release history is in `doc/release_notes.rst`.
 
 ## Targets and results
 
-Every figure is from release-7's runs on `wellfleet_fec-eco3` (the main block) and
-`wellfleet_fec-compact-eco3` (the compact derivative), the sign-off command's unless the last column
-names another source.
+Every figure is from release-8's runs on `wellfleet_fec-eco4` (the main block) and
+`wellfleet_fec-compact-eco4` (the compact derivative), the tape-out, the sign-off command's unless the
+last column names another source. ECO 4 changes no wire, so the timing figures are ECO 3's.
 
 | Target | Limit | Main block | Compact derivative | Source |
 |---|---|---|---|---|
@@ -45,22 +45,25 @@ names another source.
 | Outline | 1.4:1, <= 10,286,413 um2; derivative 1:1, <= 8,410,000 um2 | 3795.36 x 2710.26 um, 10,286,412 um2 | 2899.68 x 2899.68 um, 8,408,144 um2 | sign-off |
 | Edges: cells west, packets east, register port south, clock southwest, taps north | as given | every pin on its edge, clock 20.2 um from the corner | every pin on its edge, clock 20.2 um from the corner | hand-off read-back |
 | Layers: signals Metal1 to Metal5, grid on Metal5, TopMetal1 and TopMetal2 | as given | no signal wire above Metal5 | no signal wire above Metal5 | sign-off |
-| Static IR drop at peak (2% at 1.25 x peak) | <= 1.6% | 0.76% VDD, 0.81% VSS | 0.81% VDD, 0.98% VSS | sign-off |
-| Static IR drop at 1.25 x peak | <= 2% | 0.95% VDD, 1.01% VSS | 1.02% VDD, 1.22% VSS | own check |
-| Supply EM, every strap and via, 125 C | < 70% of DC limit | 19.9% at peak, 24.9% at 1.25 x | 15.6% at peak, 19.5% at 1.25 x | own check |
+| Static IR drop at peak (2% at 1.25 x peak) | <= 1.6% | 0.74% VDD, 0.79% VSS | 0.83% VDD, 0.96% VSS | sign-off |
+| Static IR drop at 1.25 x peak | <= 2% | 0.93% VDD, 0.99% VSS | 1.03% VDD, 1.20% VSS | own check |
+| Supply EM, every strap and via, 125 C | < 70% of DC limit | 53.5% at peak, 66.8% at 1.25 x | 16.0% at peak, 20.0% at 1.25 x | own check |
 | TopMetal2 spacing beside wide lines | >= 5 um | 5.000 um | 5.000 um | own check |
-| Routing, DRC, LVS | clean | 0 violations, clean, clean | 0 violations, clean, clean | sign-off |
-| The kit's extra DRC rules on the tape-out GDS, which the sign-off's DRC and LVS and the hand-off read | 0 markers, one file | 862 rules, 0 markers; one GDS | 862 rules, 0 markers; one GDS | full DRC, `make gds-sums` |
+| Routing, DRC, LVS (decaps included) | clean | 0 violations, clean, clean | 0 violations, clean, clean | sign-off |
+| The kit's extra DRC rules on the tape-out GDS, which the sign-off's DRC and LVS and the hand-off read | 0 markers, one file | 862 rules, 0 markers; one GDS for the full DRC, the sign-off and the hand-off | running in release-8 | full DRC, `make gds-sums` |
 | Scan, eight chains | full scan | 8 x 733 flops, shift passes | 8 x 733 flops, shift passes | own check |
 | Coverage, lines and branches | >= 90% | 99.6%, 99.3% | 99.6%, 99.3% | sign-off |
 | Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
-| Peak power, sustained workload | measured | 27.09 mW | 27.28 mW | sign-off |
-| Power in scan shift at 25 MHz, worst of four patterns, typical corner | measured; grid sized for 33.8 and 34.1 mW | 27.13 mW | 27.66 mW | own check |
-| Static IR drop and supply EM in scan shift | <= 2% a rail, < 70% of DC limit | 0.74% VDD, 0.86% VSS; 11.8% | 0.68% VDD, 0.81% VSS; 13.4% | own check |
-| Placed cells, utilization with them | measured | 30,817, 54.88% | 30,939, 67.30% | final layout |
-| Timing views against the sign-off run, outputs and optimistic inputs, both modes | <= 5 ps | 3.7 ps on outputs (slow) in both modes, 2.7 ps on inputs | 4.1 ps on outputs (slow) in both modes, 3.4 ps on inputs | hand-off read-back |
-| ECO 3: no old cell moved; ports, logic, pins, outline, placement, clock tree, TopMetal1/TopVia2/TopMetal2 kept | unchanged | all kept, 0 moved, 0 resized | all kept, 0 moved, 0 resized | sign-off |
-| ECO 3: cells added, nets routed again | <= 27, <= 53; compact <= 12, <= 40 | 22, 44 | 10, 33 | sign-off |
+| Peak power, sustained workload (decap leakage included) | measured | 27.18 mW | 27.35 mW | sign-off |
+| Power in scan shift at 25 MHz, worst of four patterns, typical corner | measured; grid sized for 33.8 and 34.1 mW | 27.22 mW | running in release-8 | own check |
+| Static IR drop and supply EM in scan shift | <= 2% a rail, < 70% of DC limit | 0.77% VDD, 0.85% VSS; 30.5% | running in release-8 | own check |
+| Decap cells and their capacitance, typical corner | sized by tile | 116,032, 4.01 nF | 85,992, 2.94 nF | ECO 4 layout |
+| Decap shortfall against ten times each tile's switched capacitance | design's own rule | 3.96 nF in 123 tiles | 5.16 nF in 158 tiles | ECO 4 layout |
+| Charge-sharing bound, worst tile of 1 pF or more: functional; shift outside the SRAMs (estimate) | 9.1% where the target is met | 8.2%; 19.2% | 19.9%; 23.2% | ECO 4 layout |
+| Placed cells, utilization with them (decap and fill not counted) | measured | 30,817, 54.88% | 30,939, 67.30% | sign-off |
+| Timing views against the sign-off run, outputs and optimistic inputs, both modes | <= 5 ps | 3.7 ps on outputs (slow) in both modes, 2.7 ps on inputs | not yet built | hand-off read-back |
+| ECO 4: ports, logic, pins, outline, placement, clock tree and every routing layer of ECO 3 kept | unchanged | all kept | all kept | sign-off |
+| ECO 4: cells moved, cells added, nets routed again | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | sign-off |
 
 Power, drop and the current per tap are in `doc/power_grid.rst`, what chip integration needs in
 `doc/integration.rst`, each release in `doc/release_notes.rst`, and the run history in
@@ -73,6 +76,14 @@ Power, drop and the current per tap are in `doc/power_grid.rst`, what chip integ
   mostly in scan shift, in the spine between SRAM columns and inside the 2048x64 SRAM columns, which have
   no free site within one tile. The charge-sharing bound is an estimate, and dynamic drop is not
   analysed (`doc/power_grid.rst`, Decoupling).
+- On the main block's ECO 4 the own EM check reads 53.5% of the DC limit at peak (66.8% at 1.25 times)
+  on a VDD Metal1 rail of the west band at y = 1485.5 um, against 19.9% (24.9%) on ECO 3. The rail is
+  the same; the solver now puts 0.235 mA on it, and current along 120 to 400 um of it where ECO 3's solve
+  showed current only from 300 um. ECO 4 adds only decap leakage, so the solver's model of that rail
+  changed with the new pins. The cause was not traced further, and the figure stays within 70%.
+- The static drop moved by up to 0.02 points between ECO 3 and ECO 4 (main block VDD 0.761% to 0.745%
+  at the same SRAM pin, derivative VDD 0.812% to 0.827%), although the decaps add leakage and no
+  conductor; the solver's model changed with the new pins, as above.
 - The SRAM wrappers tie the macros' BIST ports inactive, so the 14 memories have no test access from the
   block's ports. In scan shift the SRAMs are accessed at random (5.5 to 6.7 accesses a cycle in the shift
   workload), so their contents are lost and their outputs are not held for capture.
