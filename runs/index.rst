@@ -411,6 +411,16 @@ the runs that decided something follow the table.
      - 0
      - 30,817
      - 54.88%
+   * - release-8
+     - a58d95f
+     - whole sign-off of the eight layouts with the release bars from a clean checkout under one memory budget, both full DRCs on ECO 4, every own check, and release 1.6's two hand-off sets
+     - +0.434
+     - 0.000
+     - +0.111
+     - 0
+     - 0
+     - 30,817
+     - 54.88%
 
 Records
 -------
@@ -452,3 +462,4 @@ Records
    release-7
    decap-capacitance-1
    eco4-1
+   release-8
