@@ -38,7 +38,7 @@ releases before it byte for byte. The run records are in ``runs/``.
      - the same six, with the full DRC and the shift power on both ECO 3 layouts
      - release-7
    * - 1.6
-     - release run not finished
+     - sign-off code of a58d95f
      - and ``wellfleet_fec-eco4``, ``wellfleet_fec-compact-eco4``, the tape-out, with the full DRC on both
      - release-8
 

@@ -8,15 +8,17 @@ single-port SRAMs, in two products: the main block's 1.4:1 die and the compact d
 
 ![Routed layout of the main block's tape-out, ECO 4](runs/eco4.png)
 
-**Status: release 1.6, in its release run.** Release 1.6 adds decap cells to release 1.4's two layouts
-as ECO 4 (`wellfleet_fec-eco4` and `wellfleet_fec-compact-eco4`, the tape-out) and changes no function,
-logic cell, wire, pin or grid shape. Its release run, release-8, is `make signoff SIGNOFF_FLAGS=--release`
-on a clean checkout of a58d95f, the sign-off code of this commit. When this commit was made it had given
-`SIGNOFF PASS` for seven of the eight layouts, both ECO 4 layouts among them, 0 markers of the kit's
-extra DRC rules on the main block's ECO 4, and every own check that had run, with no out-of-memory kill;
-the sign-off of `wellfleet_fec-compact` (release 1.3), the derivative's full DRC and the last own checks
-were still running (`runs/release-8.rst`). Until that run ends, release 1.5 (commit 4c6640f, run
-release-7) is the last release signed off in full. The release history is in `doc/release_notes.rst`.
+**Status: release 1.6, signed off.** Release 1.6 adds decap cells to release 1.4's two layouts as ECO 4
+(`wellfleet_fec-eco4` and `wellfleet_fec-compact-eco4`, the tape-out) and changes no function, logic cell,
+wire, pin or grid shape. Its sign-off code is that of commit a58d95f; later commits change documents only.
+One run of `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of a58d95f with an empty build
+folder (234 minutes, no out-of-memory kill) gave `SIGNOFF PASS` for all eight layouts: `wellfleet_fec`
+(release 1.0), `-eco1` (1.1), `-eco2` (1.2), `-compact` (1.3), `-eco3` and `-compact-eco3` (1.4, whose GDS
+files equal release 1.4's sums) and `-eco4` and `-compact-eco4`. Every own check passed on each layout,
+the kit's extra DRC rules found no marker on either ECO 4 layout, and the hand-off sets of both ECO 4
+layouts were built with their read-backs passing and one GDS for every check (run release-8,
+`runs/release-8.rst`). The decap falls short of the design's own sizing rule on both products (see Open
+items). The release history is in `doc/release_notes.rst`.
 
 ## Targets and results
 
@@ -50,18 +52,18 @@ last column names another source. ECO 4 changes no wire, so the timing figures a
 | Supply EM, every strap and via, 125 C | < 70% of DC limit | 53.5% at peak, 66.8% at 1.25 x | 16.0% at peak, 20.0% at 1.25 x | own check |
 | TopMetal2 spacing beside wide lines | >= 5 um | 5.000 um | 5.000 um | own check |
 | Routing, DRC, LVS (decaps included) | clean | 0 violations, clean, clean | 0 violations, clean, clean | sign-off |
-| The kit's extra DRC rules on the tape-out GDS, which the sign-off's DRC and LVS and the hand-off read | 0 markers, one file | 862 rules, 0 markers; one GDS for the full DRC, the sign-off and the hand-off | running in release-8 | full DRC, `make gds-sums` |
+| The kit's extra DRC rules on the tape-out GDS, which the sign-off's DRC and LVS and the hand-off read | 0 markers, one file | 862 rules, 0 markers; one GDS for the full DRC, the sign-off and the hand-off | 862 rules, 0 markers; one GDS for the full DRC, the sign-off and the hand-off | full DRC, `make gds-sums` |
 | Scan, eight chains | full scan | 8 x 733 flops, shift passes | 8 x 733 flops, shift passes | own check |
 | Coverage, lines and branches | >= 90% | 99.6%, 99.3% | 99.6%, 99.3% | sign-off |
 | Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
 | Peak power, sustained workload (decap leakage included) | measured | 27.18 mW | 27.35 mW | sign-off |
-| Power in scan shift at 25 MHz, worst of four patterns, typical corner | measured; grid sized for 33.8 and 34.1 mW | 27.22 mW | running in release-8 | own check |
-| Static IR drop and supply EM in scan shift | <= 2% a rail, < 70% of DC limit | 0.77% VDD, 0.85% VSS; 30.5% | running in release-8 | own check |
+| Power in scan shift at 25 MHz, worst of four patterns, typical corner | measured; grid sized for 33.8 and 34.1 mW | 27.22 mW | 27.73 mW | own check |
+| Static IR drop and supply EM in scan shift | <= 2% a rail, < 70% of DC limit | 0.77% VDD, 0.85% VSS; 30.5% | 0.70% VDD, 0.83% VSS; 13.4% | own check |
 | Decap cells and their capacitance, typical corner | sized by tile | 116,032, 4.01 nF | 85,992, 2.94 nF | ECO 4 layout |
 | Decap shortfall against ten times each tile's switched capacitance | design's own rule | 3.96 nF in 123 tiles | 5.16 nF in 158 tiles | ECO 4 layout |
 | Charge-sharing bound, worst tile of 1 pF or more: functional; shift outside the SRAMs (estimate) | 9.1% where the target is met | 8.2%; 19.2% | 19.9%; 23.2% | ECO 4 layout |
 | Placed cells, utilization with them (decap and fill not counted) | measured | 30,817, 54.88% | 30,939, 67.30% | sign-off |
-| Timing views against the sign-off run, outputs and optimistic inputs, both modes | <= 5 ps | 3.7 ps on outputs (slow) in both modes, 2.7 ps on inputs | not yet built | hand-off read-back |
+| Timing views against the sign-off run, outputs and optimistic inputs, both modes | <= 5 ps | 3.7 ps on outputs (slow) in both modes, 2.7 ps on inputs | 4.1 ps on outputs (slow) in both modes, 3.4 ps on inputs | hand-off read-back |
 | ECO 4: ports, logic, pins, outline, placement, clock tree and every routing layer of ECO 3 kept | unchanged | all kept | all kept | sign-off |
 | ECO 4: cells moved, cells added, nets routed again | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | sign-off |
 
