@@ -359,8 +359,24 @@ Registers are 16 bits wide. Bits that are not listed read 0.
      - WO
      - none
      - Writing 1 to bit 0 clears PACKETS, ERRORED and CORRECTED together. Reads 0.
+   * - 0x08
+     - TEST_CONTROL
+     - RW
+     - 0x0000
+     - Revision 2 only. Bit 0 START (write 1 to start a memory test, reads 0), bit 1 SINGLE (test only the macro
+       in MACRO), [5:2] MACRO. See Memory test.
+   * - 0x09
+     - TEST_STATUS
+     - RO
+     - 0x0000
+     - Revision 2 only. Bit 0 BUSY, bit 1 DONE, bit 2 FAIL, [7:4] first failing macro.
+   * - 0x0A
+     - TEST_ADDRESS
+     - RO
+     - 0x0000
+     - Revision 2 only. [10:0] word address of the first failing read.
 
-All other addresses read 0 and ignore writes. Writes to read-only registers are ignored. Reads have no side
+All other addresses read 0 and ignore writes, and so do 0x08 to 0x0A on releases 1.0 to 1.6. Writes to read-only registers are ignored. Reads have no side
 effects on any register.
 
 .. list-table:: CONFIG fields
@@ -598,3 +614,202 @@ reset must clear, in both modes:
   reset, and has no acknowledge in flight. That is 45.7 ns at 87.5 MHz and 160 ns at the 25 MHz shift clock.
 
 A reset shorter than 200 ns is not supported.
+
+Memory test
+-----------
+
+Revision 2 of the main block (``wellfleet_fec-rev2``) contains a memory test controller that you start and read
+through the register port. It tests the 14 SRAMs one at a time with March C- over two backgrounds, through each
+macro's own test port, and reports the first failing read. Releases 1.0 to 1.6 have no memory test. The ports and
+the register port's protocol are those of release 1.6.
+
+Macros
+~~~~~~
+
+The test runs through the macros in the order of their numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 14 46
+
+   * - Number
+     - Instance
+     - Words x bits
+     - Use
+   * - 0 to 8
+     - ``u_time_deint.u_line_ram0`` to ``u_line_ram8``
+     - 2048 x 64
+     - Time deinterleaver delay lines
+   * - 9
+     - ``u_freq_deint.u_symbol_ram``
+     - 1024 x 16
+     - Carrier deinterleaver symbol buffer
+   * - 10
+     - ``u_carrier_order.u_order_ram``
+     - 1024 x 16
+     - Carrier order buffer
+   * - 11
+     - ``u_viterbi.u_survivor_ram``
+     - 256 x 64
+     - Viterbi survivors
+   * - 12
+     - ``u_byte_deint.u_branch_ram``
+     - 512 x 32
+     - Byte deinterleaver branches
+   * - 13
+     - ``u_rs_decoder.u_buffer``
+     - 512 x 16
+     - RS codeword buffer
+
+Starting a test
+~~~~~~~~~~~~~~~
+
+Write TEST_CONTROL with START set. With SINGLE clear the test covers all 14 macros. With SINGLE set it covers
+only the macro whose number is in MACRO. A write is ignored entirely, though acknowledged, in these cases:
+
+* a test is running (TEST_STATUS BUSY is set),
+* SINGLE is set and MACRO is above 13.
+
+Otherwise the write stores SINGLE and MACRO, which read back in bits [5:1], and a write with START set starts a
+test. START itself always reads 0. A write with START clear only stores the fields.
+
+In the cycle after the access cycle of a write that starts a test, BUSY is set and DONE, FAIL, the failing
+macro and TEST_ADDRESS are cleared. When the test ends, BUSY is cleared and DONE is set in the same cycle.
+DONE, FAIL, the failing macro and TEST_ADDRESS then hold until the next start or ``rst_n``.
+
+Poll TEST_STATUS until DONE is set. FAIL clear with DONE set means that every read returned the word
+expected. FAIL set means that at least one read did not, and the failing macro and TEST_ADDRESS give the first
+such read in the test's order. The test does not stop at a failure, so its length does not depend on the
+result.
+
+Procedure
+~~~~~~~~~
+
+For each macro the controller runs March C- with the solid background and then with the checkerboard
+background. March C- is six elements over all W words of the macro, 10 operations a word:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Element
+     - Address order
+     - Operations at each word
+   * - M0
+     - ascending
+     - write 0
+   * - M1
+     - ascending
+     - read 0, write 1
+   * - M2
+     - ascending
+     - read 1, write 0
+   * - M3
+     - descending
+     - read 0, write 1
+   * - M4
+     - descending
+     - read 1, write 0
+   * - M5
+     - ascending
+     - read 0
+
+With the solid background, 0 is a word of all zeros and 1 a word of all ones. With the checkerboard background,
+0 is 0x5555 repeated over the word at even addresses and 0xAAAA repeated at odd addresses, and 1 is its
+complement. Every operation writes or reads the whole word (``A_BIST_BM`` all ones), one operation a cycle,
+with the read and the write of one word in consecutive cycles.
+
+The test finds a bit stuck at 0 or 1, a bit that fails to change in either direction, address-decoder faults
+(an address that reaches no word, several words, or the word of another address), and coupling faults between
+words, where a write to one word changes or is changed by another. The checkerboard background also sets every
+bit to the opposite value of its neighbours in the word, which finds a short between adjacent bits. Other
+coupling between bits of one word is not covered.
+
+Each read word is held in a register that takes the whole word behind the macro and is compared in the next
+cycle with the expected word.
+
+Length
+~~~~~~
+
+Testing a macro of W words takes 20 W + 4 cycles of ``clk``: 2 cycles to hand the macro to its test port, 20 W
+operations and 2 cycles to hand it back. BUSY is high for the sum over the macros tested plus 2 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Test
+     - Cycles with BUSY
+     - At 87.5 MHz
+   * - Whole test, 21,760 words
+     - 435,258
+     - 4.97 ms
+   * - Macro 11 alone (256 x 64)
+     - 5,126
+     - 58.6 us
+   * - A 2048 x 64 alone
+     - 40,966
+     - 468 us
+
+Data path during and after a test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A test overwrites every macro, so the data path stops. From the cycle after the access cycle of the starting
+write until the cycle after DONE is set:
+
+* ``cell_ready`` is low, so no cell is taken, and a burst in progress is cut off,
+* ``pkt_valid`` is low, and a packet that was being delivered is cut off, as at ``rst_n``,
+* every unit of the data path, the RS decoder and the packet output included, is held in its state after reset.
+
+In the cycle after DONE is set the data path starts as it does after ``rst_n``, except that CONFIG, its
+pending value, the applied configuration and the counters PACKETS, ERRORED and CORRECTED are kept. The delay
+lines fill again and delivery resumes as described under Packet stream, so no packet is built from the data
+that the test left in the macros.
+
+The register port answers during a test. A CONFIG write during a test behaves as a write while the input is
+between bursts: it is applied with its restart, which has no further effect while the data path is held, and
+the new configuration is in use when the test ends. STATUS bits 1 to 6 show the held units. A CLEAR write clears
+the counters as usual. Reads of TEST_STATUS and TEST_ADDRESS show the values of the access cycle, so a read in
+the last cycle of a test returns BUSY set and DONE clear.
+
+Resets during a test
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Outcome
+   * - ``rst_n`` alone
+     - The test stops. TEST_CONTROL, TEST_STATUS and TEST_ADDRESS return to 0x0000, and the macro under test is
+       handed back to its functional port. The block is as after any ``rst_n``, and the macros' contents are
+       undefined.
+   * - ``cfg_rst_n`` alone
+     - The test goes on to its end. A transfer in flight behaves as in Resets. You can read the result after
+       the port leaves reset.
+   * - Both
+     - As ``rst_n`` alone, and the port as in Resets.
+
+A register access in the first cycle after either reset ends is handled normally, a TEST_CONTROL write that
+starts a test included.
+
+Macro pins
+~~~~~~~~~~
+
+The controller drives each macro's test port (``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``,
+``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM``), and ``A_BIST_CLK`` is the net that drives ``A_CLK``. The
+functional address, data and enable pins have no test multiplexer in front of them. The macro's datasheet allows
+no operation in the cycle before and the cycle after ``A_BIST_EN`` changes. These rules hold at every rising
+edge of ``A_CLK``, in every mode and across every reset:
+
+* at an edge where ``A_BIST_EN`` differs from its value at the previous edge, ``A_MEN`` and ``A_BIST_MEN`` are low,
+  and they were low at the previous edge,
+* at most one macro has ``A_BIST_EN`` high,
+* ``A_MEN`` is low while ``A_BIST_EN`` is high, and ``A_BIST_MEN`` is low while ``A_BIST_EN`` is low,
+* while ``test_mode`` is high, ``A_MEN`` and ``A_BIST_MEN`` are low at every macro, so no macro is accessed in
+  scan shift or capture, whatever the scan flip-flops hold,
+* ``A_WEN`` and ``A_REN`` are never high together, nor ``A_BIST_WEN`` and ``A_BIST_REN``.
+
+After a reset ``A_BIST_EN`` is low at every macro from the second rising edge of ``clk`` while ``rst_n`` is
+asserted. Hold ``rst_n`` for the minimum length with ``clk`` running, as Minimum reset length asks.

@@ -946,3 +946,47 @@ clock tree and every routing and via layer. The check does not count fill cells,
 needs no exception, and the decaps are not counted as added cells. No cell may move, none be added
 and no net be routed again. LVS compares the decaps with the rest. Every own check of ECO 3 runs on
 ECO 4's sign-off run, and the kit's extra DRC rules run on its GDS in the release run.
+
+Revision 2 (release 2.0)
+------------------------
+
+Revision 2 of the main block, ``wellfleet_fec-rev2``, is a new netlist built from its own RTL on release
+1.0's outline, pins, macro placement and grid, so it takes the place of release 1.6's main block in the chip
+with the same LEF. It adds a memory test of the 14 SRAMs through the register port, holds the SRAMs idle in
+scan test, and builds in from the start what ECOs 2 to 4 added to release 1.0's layout. Its function on the
+data path is that of ECO 1. Its RTL is in ``rtl/rev2/`` beside release 1.x's files, which stay as they are,
+and ``design_rev2.json`` lists the files that make it up. What you see at the ports and registers is in
+:doc:`interface`, Memory test.
+
+Memory test controller
+~~~~~~~~~~~~~~~~~~~~~~
+
+The controller runs on ``clk`` and takes its start, and returns its status, through the register port's
+existing request and acknowledge synchronizers, so it adds no crossing. It drives each macro's own test port,
+so the functional address, data and enable pins keep their timing and gain no multiplexer. ``A_BIST_CLK`` is
+tied to the net that drives ``A_CLK``, so each macro keeps one clock and the Liberty's ``A_CLK`` arcs time the
+read data in both modes.
+
+One macro is tested at a time. A 2048x64 macro accessed every cycle draws about 11 to 14 mW at 87.5 MHz, and
+two at once would exceed the sustained workload's peak, for which the grid is sized. The controller hands a
+macro to its test port in two cycles, with ``A_MEN`` and ``A_BIST_MEN`` low in the cycle before and the cycle
+after ``A_BIST_EN`` changes, as the macro's datasheet asks, and hands it back the same way.
+
+Each read is compared after a register that holds the whole word. The delay-line macros share the register
+behind the nine-way read select, so their read path gains no load. The survivor SRAM (256x64) and the
+codeword buffer (512x16) feed logic that registers only part of the word, so each has a whole-word capture
+register of its own on ``A_DOUT``. The expected word, the macro number and the address follow the read
+through a two-stage pipeline to the comparison.
+
+The controller's address, data and enables fan out from the south edge to all 14 macros. They are registered
+in the controller and, where the distance needs it, again near each macro group, so the test needs no timing
+exception.
+
+Scan test
+~~~~~~~~~
+
+Each SRAM wrapper forces ``A_MEN`` and ``A_BIST_MEN`` low while ``test_mode`` is high. ``test_mode`` is high
+through shift and capture, so no macro is accessed in a scan test whatever the scan flip-flops hold, and the
+enable rule of the datasheet holds at every edge. Gating with ``scan_en`` alone would leave the capture edge
+open. In functional mode ``test_mode`` is a case-analysis constant of 0, so the gate adds no timing path. The
+controller's registers are clock-gated like the rest of the block and sit on the eight scan chains.
