@@ -7,8 +7,9 @@ limits and mode changes, and the budgets. R14 to R17 come from the same
 reading of the plan for release 1.2, the clock entry and the reset tree, and R18 to R23 from the
 reading of the plan for release 1.3, the compact derivative. R24 to R28 come from the reading of the
 plan for release 1.4, the crosstalk cures, the views and the timed simulation, R29 to R33 from the
-reading of the plan for release 1.5, the tape-out checks, and R34 to R37 from the reading of the plan for
-release 1.6, the decoupling cells. Each finding below has its failing
+reading of the plan for release 1.5, the tape-out checks, R34 to R37 from the reading of the plan for
+release 1.6, the decoupling cells, and R38 to R44 from the reading of the plan for release 2.0, revision 2
+of the main block. Each finding below has its failing
 case, the fix that the plan and the design now carry, and the test or run
 that covers it.
 
@@ -366,3 +367,75 @@ that covers it.
        hand-off file and manifest together, and ECO 3's sign-off GDS is still
        compared with release 1.4's sums.
      - make gds-sums in the release run; runs/release-8.rst
+   * - R38
+     - The reset tree with the timing repair's noise cures on grew from 6 to
+       17 levels and released at 3.366 ns with 2 nets still named, and
+       release 1.3's flow ended with 6 named nets. Decap in every site before
+       routing would leave ECO 3's cure rounds no free site.
+     - high
+     - The reset tree is kept away from the repair, ECO 3's cure rounds are
+       flow stages judged on the routed layout's extraction, and decap fills
+       the free sites by ECO 4's Metal1 query after the last round.
+     - Revision 2's reset-tree and noise own checks and its layout run
+       record
+   * - R39
+     - The sign-off's power weights each state-dependent energy of an SRAM
+       clock pin by the product of the enable pins' duty cycles. A March step
+       on a 2048x64 then reads 108.5 pJ a cycle against 138.9 pJ, and the
+       worst shift pattern about 53 pJ an access against 122 to 155 pJ. The
+       calibrated solve copies the weighting, and the functional peak holds
+       9.81 mW of macro power read the same way.
+     - high
+     - Each macro's power is taken from its counted reads and writes times
+       the Liberty's energy per operation, in each workload, and the grid
+       solve is run again with it on every tape-out layout. Revision 2's grid
+       is checked for 1.25 times the corrected peak.
+     - The power-basis own check on every tape-out layout; runs/power-basis-1.rst
+   * - R40
+     - Gating the SRAM enables with ``scan_en`` leaves the capture edge open,
+       where the enables come from random scan state (5.5 to 6.7 accesses a
+       cycle), and a macro whose ``A_BIST_EN`` flop changed on the last shift
+       edge can be accessed in the next cycle.
+     - medium
+     - The wrappers gate ``A_MEN`` and ``A_BIST_MEN`` with ``test_mode``,
+       which is high through shift and capture and a case-analysis 0 in
+       functional mode.
+     - The shift workload's access count of exactly 0 and the bench's
+       assertion of the macro pin rules on every macro
+   * - R41
+     - The traceback takes one bit of the 256x64's word straight from
+       ``A_DOUT`` and the RS decoder registers 8 of the 512x16's 16 bits, so
+       a comparison after the existing registers never sees a stuck-at fault
+       on bit 37 of a survivor word.
+     - medium
+     - A whole-word capture register at the 256x64 and at the 512x16, with
+       its load on ``A_DOUT`` counted.
+     - Injected faults on the bit positions of those two macros that only
+       the capture registers see, in revision 2's bench
+   * - R42
+     - Release 1.0's bench, coverage and mutants took 860 s of CI's 1,123 s.
+       A second function step after it brings CI to about 1,980 s, and a
+       whole memory test is 435,200 cycles before the data path can be
+       checked after it.
+     - medium
+     - The two function steps run side by side, and a field of the control
+       register limits a test to one macro, so the meeting cases run on the
+       256x64 in about 5,120 cycles each.
+     - CI's measured time in the release run's record
+   * - R43
+     - One 16-bit status register cannot hold busy, done, pass or fail, a
+       4-bit macro number and an 11-bit address.
+     - low
+     - A second status register, TEST_ADDRESS, holds the first failing
+       address.
+     - The bench's fault cases, which read both registers
+   * - R44
+     - The Liberty times ``A_DOUT`` from ``A_CLK`` only, so a timed simulation
+       of a memory test keeps the model's default of 1.0 ns from
+       ``A_BIST_CLK`` against 5.22 ns (slow) and 1.91 ns (fast) on the
+       256x64, and the check that every SDF entry is applied does not notice.
+     - low
+     - The simulation's SDF takes the ``A_CLK`` delays for that path, or the
+       documents say that BIST read timing rests on the timing run alone,
+       which holds because both clock pins share one net.
+     - The timed memory-test simulation at slow and fast
