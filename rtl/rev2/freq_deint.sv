@@ -4,6 +4,7 @@ module freq_deint (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        restart,
+  input  logic        hold,
   input  logic        scan_en,
   input  logic        test_mode,
 
@@ -104,7 +105,9 @@ module freq_deint (
 
   // Accept cells
   assign start_open = running & ~half_full[fill_half] & burst_grant;
-  assign cell_ready = ~restart & (in_burst | start_open);
+  // Take no cell while a memory test holds the data path. The hold is on a cycle before the data
+  // path's reset asserts.
+  assign cell_ready = ~restart & ~hold & (in_burst | start_open);
   assign accept = cell_valid & cell_ready;
   assign store = accept & (in_burst | cell_first);
   assign store_position = cell_first ? 9'd0 : burst_position;

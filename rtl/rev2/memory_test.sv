@@ -107,7 +107,7 @@ module memory_test (
     end
   end
 
-  // Hold the data path from the start to the cycle that shows DONE
+  // Stop the ports from the start, and hold the data path while busy
   assign busy = phase != IDLE;
   assign hold = start | busy;
 

@@ -13,7 +13,7 @@ module reset_sync_hold (
 
   // Assert at once, release after two edges
   // A synchronous hold also asserts the output at the next edge and releases it at the edge after
-  // hold falls, which puts the logic behind it through the same release as a reset.
+  // hold falls, so the logic behind it leaves the hold as it leaves a reset.
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       first_stage <= 1'b0;

@@ -36,8 +36,10 @@ module wellfleet_fec #(
 );
 
   // Reset synchronizers
-  // The data path's reset also follows the memory test's hold. The registers, the controller and
-  // its register stages take a reset of their own, so they keep working while the data path is held.
+  // The data path's reset also asserts while a memory test is busy, from the second edge after the
+  // start. The cell input and the packet output stop at the first edge, so that a packet or correction
+  // of the access cycle is still counted. The registers, the controller and its register stages have
+  // a reset of their own and keep working while the data path is held.
   logic rst_sync_n;
   logic control_rst_n;
   logic cfg_rst_sync_n;
@@ -49,7 +51,7 @@ module wellfleet_fec #(
     .clk       (clk),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
-    .hold      (test_hold),
+    .hold      (test_busy),
     .rst_out_n (rst_sync_n)
   );
 
@@ -358,6 +360,7 @@ module wellfleet_fec #(
     .clk          (clk),
     .rst_n        (rst_sync_n),
     .restart      (restart),
+    .hold         (test_busy),
     .scan_en      (scan_en),
     .cell_valid   (cell_valid),
     .cell_ready   (cell_ready),
@@ -589,6 +592,7 @@ module wellfleet_fec #(
   packet_out u_packet_out (
     .clk          (clk),
     .rst_n        (rst_sync_n),
+    .hold         (test_hold),
     .in_valid     (decoded_byte_valid),
     .in_ready     (decoded_byte_ready),
     .in_byte      (decoded_byte),

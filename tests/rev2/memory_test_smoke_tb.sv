@@ -163,9 +163,14 @@ module memory_test_smoke_tb;
     cfg_rst_n = 1'b1;
     $display("smoke: resets released");
 
-    // Test macro 11 without a fault
+    // Test macro 11 without a fault, with CONFIG set before it
+    begin
+      logic [15:0] value;
+      transfer(1'b1, 8'h01, 16'h0041, value);
+    end
     run_macro(11, 1'b0, 0, 0);
     check_length(5126);
+    expect_register(8'h01, 16'h0041, "CONFIG after a test");
     expect_register(ADDRESS_TEST_STATUS, 16'h0002, "TEST_STATUS after a passing test of macro 11");
     expect_register(ADDRESS_TEST_ADDRESS, 16'h0000, "TEST_ADDRESS after a passing test of macro 11");
     expect_register(ADDRESS_TEST_CONTROL, 16'h002E, "TEST_CONTROL");
