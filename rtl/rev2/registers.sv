@@ -67,6 +67,7 @@ module registers #(
   logic [15:0] status;
   logic [15:0] test_control;
   logic [15:0] test_status;
+  logic [15:0] test_address;
   logic [15:0] read_value;
 
   // Synchronize request
@@ -169,20 +170,21 @@ module registers #(
   assign status = {9'd0, burst_active, rs_busy, viterbi_busy, read_pass_active, locked, filling, pending};
   assign test_control = {10'd0, test_macro, test_single, 1'b0};
   assign test_status = {8'd0, test_fail_macro, 1'b0, test_fail, test_done, test_busy};
+  assign test_address = {5'd0, test_fail_address};
 
   always_comb begin
     case (held_addr)
-      ADDRESS_ID:        read_value = ID_VALUE;
-      ADDRESS_CONFIG:    read_value = {9'd0, config_value};
-      ADDRESS_STATUS:    read_value = status;
-      ADDRESS_ACS_UNITS: read_value = ACS_VALUE;
-      ADDRESS_PACKETS:   read_value = packets;
-      ADDRESS_ERRORED:   read_value = errored;
-      ADDRESS_CORRECTED: read_value = corrected;
+      ADDRESS_ID:           read_value = ID_VALUE;
+      ADDRESS_CONFIG:       read_value = {9'd0, config_value};
+      ADDRESS_STATUS:       read_value = status;
+      ADDRESS_ACS_UNITS:    read_value = ACS_VALUE;
+      ADDRESS_PACKETS:      read_value = packets;
+      ADDRESS_ERRORED:      read_value = errored;
+      ADDRESS_CORRECTED:    read_value = corrected;
       ADDRESS_TEST_CONTROL: read_value = test_control;
       ADDRESS_TEST_STATUS:  read_value = test_status;
-      ADDRESS_TEST_ADDRESS: read_value = {5'd0, test_fail_address};
-      default:           read_value = 16'h0000;
+      ADDRESS_TEST_ADDRESS: read_value = test_address;
+      default:              read_value = 16'h0000;
     endcase
   end
 

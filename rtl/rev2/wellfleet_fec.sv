@@ -46,6 +46,7 @@ module wellfleet_fec #(
   logic ack_rst_n;
   logic cfg_rst_clk_n;
   logic test_hold;
+  logic test_busy;
 
   reset_sync_hold u_clk_reset_sync (
     .clk       (clk),
@@ -114,7 +115,6 @@ module wellfleet_fec #(
   logic        test_control_write;
   logic        test_single;
   logic [3:0]  test_macro;
-  logic        test_busy;
   logic        test_done;
   logic        test_fail;
   logic [3:0]  test_fail_macro;

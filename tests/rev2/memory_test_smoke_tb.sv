@@ -69,14 +69,40 @@ module memory_test_smoke_tb;
   );
 
   // Check the pin rules at every macro
-  bind sram_2048x64 macro_pin_check u_pin_check (.clk(clk), .port_enable(port_enable), .bist_enable(bist_enable), .bist_access(bist_access));
-  bind sram_1024x16 macro_pin_check u_pin_check (.clk(clk), .port_enable(port_enable), .bist_enable(bist_enable), .bist_access(bist_access));
-  bind sram_256x64 macro_pin_check u_pin_check (.clk(clk), .port_enable(port_enable), .bist_enable(bist_enable), .bist_access(bist_access));
-  bind sram_512x32 macro_pin_check u_pin_check (.clk(clk), .port_enable(port_enable), .bist_enable(bist_enable), .bist_access(bist_access));
-  bind sram_512x16 macro_pin_check u_pin_check (.clk(clk), .port_enable(port_enable), .bist_enable(bist_enable), .bist_access(bist_access));
+  bind sram_2048x64 macro_pin_check u_pin_check (
+    .clk         (clk),
+    .port_enable (port_enable),
+    .bist_enable (bist_enable),
+    .bist_access (bist_access)
+  );
+  bind sram_1024x16 macro_pin_check u_pin_check (
+    .clk         (clk),
+    .port_enable (port_enable),
+    .bist_enable (bist_enable),
+    .bist_access (bist_access)
+  );
+  bind sram_256x64 macro_pin_check u_pin_check (
+    .clk         (clk),
+    .port_enable (port_enable),
+    .bist_enable (bist_enable),
+    .bist_access (bist_access)
+  );
+  bind sram_512x32 macro_pin_check u_pin_check (
+    .clk         (clk),
+    .port_enable (port_enable),
+    .bist_enable (bist_enable),
+    .bist_access (bist_access)
+  );
+  bind sram_512x16 macro_pin_check u_pin_check (
+    .clk         (clk),
+    .port_enable (port_enable),
+    .bist_enable (bist_enable),
+    .bist_access (bist_access)
+  );
 
   // Count the test's cycles and watch the ports it holds
-  assign bist_pins = {dut.u_east_test_stage.test_enable, dut.u_symbol_test_stage.test_enable, dut.u_line_test_stage.test_enable};
+  assign bist_pins = {dut.u_east_test_stage.test_enable, dut.u_symbol_test_stage.test_enable,
+                      dut.u_line_test_stage.test_enable};
 
   always @(posedge clk) begin
     if (dut.test_busy === 1'b1) begin
@@ -93,7 +119,8 @@ module memory_test_smoke_tb;
   end
 
   // Make one register transfer
-  task automatic transfer(input logic write, input logic [7:0] address, input logic [15:0] data, output logic [15:0] value);
+  task automatic transfer(input logic write, input logic [7:0] address, input logic [15:0] data,
+                          output logic [15:0] value);
     @(posedge cfg_clk);
     #DRIVE_DELAY;
     cfg_write = write;
