@@ -220,6 +220,20 @@ module memory_test_smoke_tb;
     expect_register(ADDRESS_TEST_STATUS, 16'h0046, "TEST_STATUS after a fault in macro 4");
     expect_register(ADDRESS_TEST_ADDRESS, 16'd1500, "TEST_ADDRESS after a fault in macro 4");
 
+    // Test all 14 macros
+    begin
+      logic [15:0] value;
+      busy_cycles = 0;
+      transfer(1'b1, ADDRESS_TEST_CONTROL, 16'h0001, value);
+      value = 16'h0000;
+      while (value[1] !== 1'b1) begin
+        transfer(1'b0, ADDRESS_TEST_STATUS, 16'h0000, value);
+      end
+    end
+    check_length(435258);
+    expect_register(ADDRESS_TEST_STATUS, 16'h0002, "TEST_STATUS after a whole test");
+    expect_register(ADDRESS_TEST_CONTROL, 16'h0000, "TEST_CONTROL after a whole test");
+
     // Reset the clk domain in the middle of a test
     begin
       logic [15:0] value;
