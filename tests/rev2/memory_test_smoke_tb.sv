@@ -234,6 +234,24 @@ module memory_test_smoke_tb;
     expect_register(ADDRESS_TEST_STATUS, 16'h0002, "TEST_STATUS after a whole test");
     expect_register(ADDRESS_TEST_CONTROL, 16'h0000, "TEST_CONTROL after a whole test");
 
+    // Reset the register port in the middle of a test, which goes on to its end
+    begin
+      logic [15:0] value;
+      busy_cycles = 0;
+      transfer(1'b1, ADDRESS_TEST_CONTROL, 16'h002F, value);
+      repeat (500) @(posedge clk);
+      cfg_rst_n = 1'b0;
+      $display("smoke: cfg_rst_n asserted during a test");
+      #MIN_RESET;
+      cfg_rst_n = 1'b1;
+      value = 16'h0000;
+      while (value[1] !== 1'b1) begin
+        transfer(1'b0, ADDRESS_TEST_STATUS, 16'h0000, value);
+      end
+    end
+    check_length(5126);
+    expect_register(ADDRESS_TEST_STATUS, 16'h0002, "TEST_STATUS after cfg_rst_n during a test");
+
     // Reset the clk domain in the middle of a test
     begin
       logic [15:0] value;
