@@ -152,7 +152,9 @@ module memory_test_smoke_tb;
     busy_cycles = 0;
     transfer(1'b1, ADDRESS_TEST_CONTROL, 16'(3 | (macro << 2)), value);
     if (inject) begin
+      // Let M0's last writes leave the pipeline to the macro first
       wait (dut.u_memory_test.phase == 3 && dut.u_memory_test.element == 3'd1);
+      repeat (8) @(posedge clk);
       inject_fault(macro, word, bit_position);
       $display("smoke: bit %0d of word %0d of macro %0d flipped after M0", bit_position, word, macro);
     end
@@ -167,8 +169,14 @@ module memory_test_smoke_tb;
     case (macro)
       4: dut.u_time_deint.u_line_ram4.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word][bit_position] =
            ~dut.u_time_deint.u_line_ram4.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word][bit_position];
+      9: dut.u_freq_deint.u_symbol_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word][bit_position] =
+           ~dut.u_freq_deint.u_symbol_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word][bit_position];
+      10: dut.u_carrier_order.u_order_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word][bit_position] =
+            ~dut.u_carrier_order.u_order_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word][bit_position];
       11: dut.u_viterbi.u_survivor_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word][bit_position] =
             ~dut.u_viterbi.u_survivor_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word][bit_position];
+      12: dut.u_byte_deint.u_branch_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word][bit_position] =
+            ~dut.u_byte_deint.u_branch_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word][bit_position];
       13: dut.u_rs_decoder.u_buffer.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word][bit_position] =
             ~dut.u_rs_decoder.u_buffer.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word][bit_position];
       default: $fatal(1, "smoke: no fault site on macro %0d", macro);
@@ -213,6 +221,20 @@ module memory_test_smoke_tb;
     check_length(10246);
     expect_register(ADDRESS_TEST_STATUS, 16'h00D6, "TEST_STATUS after a fault in macro 13");
     expect_register(ADDRESS_TEST_ADDRESS, 16'd300, "TEST_ADDRESS after a fault in macro 13");
+
+    // Test macros 9, 10 and 12 with one bit flipped each
+    run_macro(9, 1'b1, 1000, 15);
+    check_length(20486);
+    expect_register(ADDRESS_TEST_STATUS, 16'h0096, "TEST_STATUS after a fault in macro 9");
+    expect_register(ADDRESS_TEST_ADDRESS, 16'd1000, "TEST_ADDRESS after a fault in macro 9");
+    run_macro(10, 1'b1, 40, 0);
+    check_length(20486);
+    expect_register(ADDRESS_TEST_STATUS, 16'h00A6, "TEST_STATUS after a fault in macro 10");
+    expect_register(ADDRESS_TEST_ADDRESS, 16'd40, "TEST_ADDRESS after a fault in macro 10");
+    run_macro(12, 1'b1, 511, 31);
+    check_length(10246);
+    expect_register(ADDRESS_TEST_STATUS, 16'h00C6, "TEST_STATUS after a fault in macro 12");
+    expect_register(ADDRESS_TEST_ADDRESS, 16'd511, "TEST_ADDRESS after a fault in macro 12");
 
     // Test macro 4 with bit 50 of word 1500 flipped
     run_macro(4, 1'b1, 1500, 50);
