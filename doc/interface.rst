@@ -755,11 +755,10 @@ Data path during and after a test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A test overwrites every macro, so the data path stops. From the cycle after the access cycle of the starting
-write until the cycle after DONE is set:
-
-* ``cell_ready`` is low, so no cell is taken, and a burst in progress is cut off,
-* ``pkt_valid`` is low, and a packet that was being delivered is cut off, as at ``rst_n``,
-* every unit of the data path, the RS decoder and the packet output included, is held in its state after reset.
+write until the cycle after DONE is set, ``cell_ready`` is low, so no cell is taken and a burst in progress is
+cut off, and ``pkt_valid`` is low, so a packet that was being delivered is cut off, as at ``rst_n``. From one
+cycle later, every unit of the data path, the RS decoder and the packet output included, is held in its state
+after reset. A packet whose last byte is taken in the access cycle is therefore still counted.
 
 In the cycle after DONE is set the data path starts as it does after ``rst_n``, except that CONFIG, its
 pending value, the applied configuration and the counters PACKETS, ERRORED and CORRECTED are kept. The delay
