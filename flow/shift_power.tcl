@@ -19,6 +19,18 @@ foreach lib $::env(SHIFT_POWER_LIBS) {
   set text [read $stream]
   close $stream
   if {[regexp {\mmemory\s*\(} $text]} {
+    if {[info exists ::env(SHIFT_POWER_MACRO_POWER)] && $::env(SHIFT_POWER_MACRO_POWER) ne ""} {
+      if {![regexp -indices {\mpin\s*\(\s*A_CLK\s*\)} $text clock_pin]} {
+        stop "$lib has no pin A_CLK"
+      }
+      set body [string range $text [lindex $clock_pin 1] end]
+      if {[regexp -indices {\n\s*(pin|bus)\s*\(} $body next]} {
+        set body [string range $body 0 [lindex $next 0]]
+      }
+      if {[regexp {(rise|fall)_power[^\{]*\{\s*values\s*\(\s*"?[-+0-9.eE]*[1-9]} $body]} {
+        stop "$lib gives A_CLK an energy, which the counted clock power would add to"
+      }
+    }
     set arcs [regsub -all {timing_type\s*:\s*rising_edge\s*;} $text {timing_type : combinational ;} text]
     set lib $out/liberty/[file tail $lib]
     set stream [open $lib w]
@@ -283,6 +295,51 @@ puts "shift power: $user of $pins connected pins take the window's activity"
 if {$user != $pins} {
   stop "[expr {$pins - $user}] pins take no activity from the window"
 }
+
+# Add each macro's clock-pin power from its counted accesses, where given. The Liberty copies read
+# above then carry no clock-pin energy, so the counted figure takes the place of the weighted one.
+set counted {}
+if {[info exists ::env(SHIFT_POWER_MACRO_POWER)] && $::env(SHIFT_POWER_MACRO_POWER) ne ""} {
+  set stream [open $::env(SHIFT_POWER_MACRO_POWER)]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    lassign [split $line \t] name watts
+    if {![string is double -strict $watts]} {
+      stop "$::env(SHIFT_POWER_MACRO_POWER) gives no power for $name"
+    }
+    dict set counted $name $watts
+  }
+  close $stream
+  set table [open $out/instances.tsv r]
+  set rows [split [string trimright [read $table] \n] \n]
+  close $table
+  set table [open $out/instances.tsv w]
+  puts $table [lindex $rows 0]
+  set found 0
+  foreach row [lrange $rows 1 end] {
+    set fields [split $row \t]
+    set name [string map {\\ {}} [lindex $fields 0]]
+    if {[lindex $fields 2] eq "macro"} {
+      if {![dict exists $counted $name]} {
+        stop "$::env(SHIFT_POWER_MACRO_POWER) has no counted power for the macro $name"
+      }
+      set watts [dict get $counted $name]
+      lset fields 3 [expr {[lindex $fields 3] + $watts}]
+      lset fields 6 [expr {[lindex $fields 6] + $watts}]
+      dict set groups macro [expr {[dict get $groups macro] + $watts}]
+      dict set totals internal [expr {[dict get $totals internal] + $watts}]
+      dict set totals total [expr {[dict get $totals total] + $watts}]
+      incr found
+    }
+    puts $table [join $fields \t]
+  }
+  close $table
+  if {$found != [dict size $counted]} {
+    stop "$::env(SHIFT_POWER_MACRO_POWER) names [dict size $counted] macros, the layout $found"
+  }
+  puts [format "shift power: counted clock power of %d macros, %.4f mW" $found \
+    [expr {1e3 * [tcl::mathop::+ 0.0 {*}[dict values $counted]]}]]
+}
 puts [format "shift power: total %.4f mW, internal %.4f, switching %.4f, leakage %.4f, clock scale %g" \
   [expr {1e3 * [dict get $totals total]}] [expr {1e3 * [dict get $totals internal]}] \
   [expr {1e3 * [dict get $totals switching]}] [expr {1e3 * [dict get $totals leakage]}] $scale]
@@ -389,6 +446,11 @@ dict for {rail points} $taps {
   }
   $pin setPlacementStatus FIRM
   puts "shift power: $rail fed at [llength $squares] taps: [lmap square $squares { format {%s (%.2f, %.2f)-(%.2f, %.2f)} [lindex $square 0] {*}[lmap value [lrange $square 1 end] { expr {double($value) / $units} }] }]"
+}
+
+# Give the solver each macro's counted clock power, which it adds to the timer's power of the instance
+dict for {name watts} $counted {
+  set_pdnsim_inst_power -inst $name -power $watts
 }
 
 # Solve each rail

@@ -32,6 +32,7 @@ SCRIPT_LINES = [
     rf"total (?P<total>{NUMBER}) mW, internal (?P<internal>{NUMBER}), switching (?P<switching>{NUMBER}), "
     rf"leakage (?P<leakage>{NUMBER}), clock scale (?P<scale>{NUMBER})",
     rf"group (?P<group>\w+) (?P<watts>{NUMBER}) mW",
+    rf"counted clock power of \d+ macros, {NUMBER} mW",
     r"resistances from \S+: .*",
     rf"rail (?P<rail>\S+) (?P<kind>POWER|GROUND) (?P<volts>{NUMBER}) V",
     r"\S+ fed at \d+ taps: .*",
