@@ -329,3 +329,4 @@ include shift_power.mk
 include full_drc.mk
 include decap.mk
 include eco4.mk
+include power_basis.mk

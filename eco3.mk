@@ -154,7 +154,7 @@ COMPACT_ECO3_CONFIG = signoff/$(DESIGN_NAME)_compact_eco3.toml
 COMPACT_ECO3_SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)-compact-eco3
 COMPACT_ECO3_DIR = build/compact_eco3
 COMPACT_ECO3_LAYOUT = build/compact/flow/eco3_final
-ECO3_OWN_CHECKS = clock_tree power_grid tm2_spacing four_state scan_shift reset_tree noise gls shift_power
+ECO3_OWN_CHECKS = clock_tree power_grid tm2_spacing four_state scan_shift reset_tree noise gls shift_power power_basis
 
 .PHONY: eco3-signoff compact-eco3-signoff eco3-own-checks compact-eco3-own-checks \
         $(addprefix eco3-own-,$(ECO3_OWN_CHECKS)) $(addprefix compact-eco3-own-,$(ECO3_OWN_CHECKS))
