@@ -156,7 +156,10 @@ hand-off sets are built from ECO 4 (``build/handoff/wellfleet_fec-eco4/`` and
 ``build/handoff/wellfleet_fec-compact_eco4/``), with IR, EM and tap-current reports from ECO 4's own
 sign-off run. Swap each product's views for its release 1.6 set as a whole. The main block's tap
 currents at peak on ECO 4 are within 0.08 mA of those under Supply, and its peak power is 27.18 mW
-(27.35 mW on the derivative), the decaps' leakage included.
+(27.35 mW on the derivative), the decaps' leakage included. Those figures weight the SRAMs' clock
+energy by the duties of their enables. With each macro's counted reads and writes the peak is 30.60 mW
+(30.77 mW), and a scan shift pattern at 25 MHz draws up to 36.67 mW (37.34 mW), so budget the chip's
+supply for those (``runs/power-basis-1.rst``).
 
 .. list-table:: On-die decoupling, typical corner
    :header-rows: 1

@@ -357,13 +357,22 @@ own allotment alone.
      - 23.2% (tile 15,7, from (2720, 1283) um)
 
 On the sign-off's static solve the decaps add 0.09 mW of leakage on the main block (27.09 to 27.18 mW)
-and 0.07 mW on the derivative (27.28 to 27.35 mW). The worst static drops moved by up to 0.02 points,
-and on the main block the grid-current check finds 53.5% of the DC limit at peak (66.8% at 1.25 times)
-on a VDD Metal1 rail of the west band at y = 1485.5 um, against 19.9% on ECO 3. The rail and the
-currents drawn are the same, so the solver's model of the rails changed with the decaps' pins. The
-cause was not traced further, and the figure stays within the 70% that the specification allows. In
-scan shift the same rail is the worst strap, at 30.5% of its limit on ECO 4 against 11.8% on ECO 3, and
-the shift power of the worst pattern rose from 27.13 to 27.22 mW (0.767% and 0.847% drop).
+and 0.07 mW on the derivative (27.28 to 27.35 mW). That solve joins every rectangle of a cell's supply
+pin through one node, so a decap cell's three Metal1 fingers, which end inside the cell, bridge 2.76 of
+its 3.36 um of rail, and a row of decap cells draws the straps' lateral current onto the rail. Its files
+therefore put 53.5% of the DC limit on a VDD Metal1 rail of the main block's west band at y = 1485.5 um,
+where Ohm's law at the same solve's voltages gives 11.8%. The project's solve cuts each supply pin to
+the rectangles that cross the whole cell, which gives that rail 20.0% on ECO 4 and 19.9% on ECO 3, and
+moves the worst drops of ECO 4 to 0.763% (VDD) and 0.851% (VSS) on the main block and 0.843% and
+1.003% on the derivative. In scan shift the rail carries 11.9% on ECO 4 instead of 30.5%, and the
+drops are 0.779% and 0.901% (``runs/power-basis-1.rst``).
+
+The sign-off's power also reads the SRAMs low, since it weights each clock energy by the product of
+the enable pins' duties. With each macro's counted reads and writes the functional peak is 30.60 mW
+on the main block and 30.77 mW on the derivative, with worst drops of 0.815% and 0.921% (main block)
+and 0.912% and 1.088% (derivative), and 20.9% and 12.8% of the DC limit at worst. The worst shift
+pattern draws 36.67 and 37.34 mW, with worst drops up to 1.143%. Every figure keeps the limits of 1.6%
+at peak, 2% at 1.25 times and 70% of the DC limit.
 
 A tile whose decap meets its target has a bound of 9.1% (one part in eleven). The SRAM columns' bound
 of 100% only says that the shift charge of those macros must come from their own capacitance and the

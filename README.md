@@ -49,7 +49,8 @@ last column names another source. ECO 4 changes no wire, so the timing figures a
 | Layers: signals Metal1 to Metal5, grid on Metal5, TopMetal1 and TopMetal2 | as given | no signal wire above Metal5 | no signal wire above Metal5 | sign-off |
 | Static IR drop at peak (2% at 1.25 x peak) | <= 1.6% | 0.74% VDD, 0.79% VSS | 0.83% VDD, 0.96% VSS | sign-off |
 | Static IR drop at 1.25 x peak | <= 2% | 0.93% VDD, 0.99% VSS | 1.03% VDD, 1.20% VSS | own check |
-| Supply EM, every strap and via, 125 C | < 70% of DC limit | 53.5% at peak, 66.8% at 1.25 x | 16.0% at peak, 20.0% at 1.25 x | own check |
+| Static IR drop at the peak with counted SRAM accesses, and at 1.25 x that peak | <= 1.6%, <= 2% | 0.82% VDD, 0.92% VSS; 1.02% VDD, 1.15% VSS | 0.91% VDD, 1.09% VSS; 1.14% VDD, 1.36% VSS | own check (power basis) |
+| Supply EM, every strap and via, 125 C | < 70% of DC limit | 20.9% at the counted peak (53.5% in the sign-off's files, whose solve bridges the rails) | 12.8% at the counted peak (16.0% in the sign-off's files) | own check (power basis) |
 | TopMetal2 spacing beside wide lines | >= 5 um | 5.000 um | 5.000 um | own check |
 | Routing, DRC, LVS (decaps included) | clean | 0 violations, clean, clean | 0 violations, clean, clean | sign-off |
 | The kit's extra DRC rules on the tape-out GDS, which the sign-off's DRC and LVS and the hand-off read | 0 markers, one file | 862 rules, 0 markers; one GDS for the full DRC, the sign-off and the hand-off | 862 rules, 0 markers; one GDS for the full DRC, the sign-off and the hand-off | full DRC, `make gds-sums` |
@@ -57,8 +58,10 @@ last column names another source. ECO 4 changes no wire, so the timing figures a
 | Coverage, lines and branches | >= 90% | 99.6%, 99.3% | 99.6%, 99.3% | sign-off |
 | Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
 | Peak power, sustained workload (decap leakage included) | measured | 27.18 mW | 27.35 mW | sign-off |
+| Peak power with each SRAM's counted reads and writes | measured | 30.60 mW | 30.77 mW | own check (power basis) |
 | Power in scan shift at 25 MHz, worst of four patterns, typical corner | measured; grid sized for 33.8 and 34.1 mW | 27.22 mW | 27.73 mW | own check |
 | Static IR drop and supply EM in scan shift | <= 2% a rail, < 70% of DC limit | 0.77% VDD, 0.85% VSS; 30.5% | 0.70% VDD, 0.83% VSS; 13.4% | own check |
+| Scan shift with counted SRAM accesses: power, drop, EM | <= 1.6% and 2% at 1.25 x, < 70% | 36.67 mW; 0.97% VDD, 1.14% VSS; 15.6% | 37.34 mW; 0.87% VDD, 1.06% VSS; 12.3% | own check (power basis) |
 | Decap cells and their capacitance, typical corner | sized by tile | 116,032, 4.01 nF | 85,992, 2.94 nF | ECO 4 layout |
 | Decap shortfall against ten times each tile's switched capacitance | design's own rule | 3.96 nF in 123 tiles | 5.16 nF in 158 tiles | ECO 4 layout |
 | Charge-sharing bound, worst tile of 1 pF or more: functional; shift outside the SRAMs (estimate) | 9.1% where the target is met | 8.2%; 19.2% | 19.9%; 23.2% | ECO 4 layout |
@@ -78,14 +81,15 @@ Power, drop and the current per tap are in `doc/power_grid.rst`, what chip integ
   mostly in scan shift, in the spine between SRAM columns and inside the 2048x64 SRAM columns, which have
   no free site within one tile. The charge-sharing bound is an estimate, and dynamic drop is not
   analysed (`doc/power_grid.rst`, Decoupling).
-- On the main block's ECO 4 the own EM check reads 53.5% of the DC limit at peak (66.8% at 1.25 times)
-  on a VDD Metal1 rail of the west band at y = 1485.5 um, against 19.9% (24.9%) on ECO 3. The rail is
-  the same; the solver now puts 0.235 mA on it, and current along 120 to 400 um of it where ECO 3's solve
-  showed current only from 300 um. ECO 4 adds only decap leakage, so the solver's model of that rail
-  changed with the new pins. The cause was not traced further, and the figure stays within 70%.
-- The static drop moved by up to 0.02 points between ECO 3 and ECO 4 (main block VDD 0.761% to 0.745%
-  at the same SRAM pin, derivative VDD 0.812% to 0.827%), although the decaps add leakage and no
-  conductor; the solver's model changed with the new pins, as above.
+- The sign-off's power weights each SRAM clock energy by the product of the enable pins' duties, so it
+  reads the SRAMs low: with each macro's counted reads and writes the functional peak is 12.6% higher and
+  the worst shift pattern 35% higher (`runs/power-basis-1.rst`). Every limit still holds at the counted
+  peaks, and the own check `power_basis` runs on every tape-out layout.
+- The sign-off's static solve joins every rectangle of a cell's supply pin through one node, so the Metal1
+  fingers of decap and logic cells bridge the rails. Its files put 53.5% of the DC limit on a VDD Metal1
+  rail of ECO 4's west band, where the rail carries 20.0% (20.9% at the counted peak), as on ECO 3, and
+  they read every layout's VSS drop 0.025 to 0.062 points low. `signoff/pending` lists it as a fault of
+  the command, and the project's solve cuts the pins to their rails.
 - The SRAM wrappers tie the macros' BIST ports inactive, so the 14 memories have no test access from the
   block's ports. In scan shift the SRAMs are accessed at random (5.5 to 6.7 accesses a cycle in the shift
   workload), so their contents are lost and their outputs are not held for capture.
