@@ -421,6 +421,16 @@ the runs that decided something follow the table.
      - 0
      - 30,817
      - 54.88%
+   * - power-basis-1
+     - 6b1ce1c to 2d73bc8
+     - the own check power_basis on the four tape-out layouts of release 1.6: SRAM power from counted reads and writes, the grid solved again with the cells' supply pins cut to their rails, and every release's drop and current on that solve
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -463,3 +473,4 @@ Records
    decap-capacitance-1
    eco4-1
    release-8
+   power-basis-1
