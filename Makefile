@@ -330,3 +330,4 @@ include full_drc.mk
 include decap.mk
 include eco4.mk
 include power_basis.mk
+include rev2_bench.mk
