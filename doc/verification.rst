@@ -449,3 +449,78 @@ Not verified
   inactive, and scan shift accesses them at random, so their contents are lost and their outputs are not
   held for capture.
 * Dynamic drop, and the decaps' effect on it, which no tool on this machine solves.
+
+Revision 2
+----------
+
+Revision 2's bench, ``tb/rev2/wellfleet_fec_tb.sv``, was written from :doc:`interface` and :doc:`specification`
+(Revision 2), not from its RTL, and drives the ports only. It is release 1.6's bench, that is release 1.0's bench
+with ECO 1's patch applied, kept whole with its runs unchanged, and it reads ECO 1's vectors from
+``build/eco1/src/tests/cases`` (``make eco1-source``). ``design_rev2.json`` names it, so the sign-off command runs
+its twelve runs on revision 2's RTL.
+
+Release 1.6's ``registers`` run cannot pass on revision 2, because it expects every address from 0x08 up to read 0
+and to ignore writes, and its writes of random values with bit 0 set would start memory tests at 0x08. Its place
+is taken by the ``memory`` run, since the sign-off command allows twelve runs. That run first makes all of the
+``registers`` run's checks, with the sweep of unmapped addresses starting at 0x0B and the test registers checked
+against their map instead, and then runs the memory tests below. The source and the packet checker treat a memory
+test as ``rst_n``: a burst in progress and a packet in delivery are dropped, where release 1.6's bench would call
+``cell_ready`` falling inside a burst a failure. These are the only changes, and the other eleven runs are release
+1.6's.
+
+A memory test is started and judged through the register port alone. The bench never uses a ``cfg_clk`` edge
+within 0.2 ns of a ``clk`` edge, so it knows the first ``clk`` edge after each sampling edge, and the difference
+between a read's and the starting write's gives the read's cycle within the test exactly, whatever the
+synchronizer delay. A read in the test's last cycle must show BUSY, and one in the next cycle DONE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Step of the ``memory`` run
+     - What it checks
+   * - Test registers
+     - Reset values, SINGLE and MACRO stored without START, bits outside the fields, MACRO 14 and 15 with SINGLE
+       ignored with and without START, MACRO 15 stored with SINGLE clear, writes to TEST_STATUS and TEST_ADDRESS
+       ignored.
+   * - Length of a test of macro 11
+     - Two tests: BUSY in cycle 5,126 and DONE in cycle 5,127. During the first, every register reads as
+       specified (STATUS 0x0000 at I = 0, counters kept). During the second, starts with and without START and
+       with another MACRO are ignored and the end does not move, CONFIG (I = 1) is applied at once and the fill
+       shows after the test, and CLEAR clears the counters.
+   * - Traffic at the start
+     - A test starts with a burst in progress and the last byte of a packet held. ``cell_ready`` and
+       ``pkt_valid`` are low in every cycle from the fifth after the starting write's sampling edge to the
+       test's last. The 64QAM 1/2 CONFIG written during the test is in use after it. No packet comes for 20,000
+       cycles, and then the next case's eight packets come in order with no errored one.
+   * - Resets during a test
+     - ``rst_n``, ``cfg_rst_n`` and both, 1,500 cycles into a test, each once with a TEST_STATUS read and once
+       with a starting write raised inside the reset and held through the release, so that the access is the
+       first that the port makes after it. After ``rst_n`` the test registers and CONFIG read 0, a held start
+       runs a new test to its end, and 16QAM 7/8 decodes in order, so every macro is back on its functional
+       port. After ``cfg_rst_n`` alone the test ends in its own cycle and a held start is ignored.
+   * - Whole test
+     - SINGLE clear: BUSY in cycle 435,258 and DONE after it, FAIL clear.
+
+Runs that ``make rev2-bench`` makes also bind the macro pin rules of :doc:`interface` (Macro pins) into every
+macro (``tests/rev2/macro_pin_rules.sv``), which the sign-off command's bench may not do. At every rising edge of
+``A_CLK`` they check the enable rules, ``test_mode``, the write and read enables, ``A_BIST_CLK`` against
+``A_CLK``, and that the test port runs March C- over both backgrounds, one operation an edge, with the address,
+data and mask of each step. Between ``clk`` edges they check that at most one macro has ``A_BIST_EN`` high, and
+that none has from the second edge in reset on. Each run reports the macro edges checked and the tests that each
+macro completed.
+
+``make rev2-faults`` puts faults into a copy of the kit's SRAM core model that
+``tests/rev2/faulty_sram_model.py`` makes in ``build/rev2_faults`` from the installed kit. The fault bench,
+``tests/rev2/memory_faults_tb.sv``, works March C- on an array with the same fault and expects FAIL, the macro
+under test and the address of the first read that differs, or a pass. Each macro shape gets a stuck-at 0, a
+stuck-at 1, a bit that does not rise, one that does not fall, an address that reaches another's word and an
+inverting coupling between words, at addresses and bits drawn from a fixed seed. The 256x64 also gets an address
+that reaches no word, one that reaches two, and stuck bits 37 and 63, which the traceback does not register, and
+a fault on macro 13 while it is tested, which must pass. The 512x16 gets stuck bits 0, 7, 8 and 15, so both halves
+of its word are covered.
+
+``make rev2-four-state`` (``tools/four_state_rev2.sh``) runs a whole memory test in four states from unknown flops
+and memory words, then a case at I = 1, 2 and 4 to its last packet. No control output may be unknown after the
+reset, and the macro pin rules check that no ``A_MEN``, ``A_BIST_MEN`` or ``A_BIST_EN`` is. Unlike release 1.x's
+check, it does not watch the time deinterleaver's output inside the block.
