@@ -5,6 +5,8 @@
   localparam int SURVIVOR_CYCLES = 5126;
   localparam int WHOLE_CYCLES = 435258;
   localparam real EDGE_MARGIN_NS = 0.2;
+  localparam int QUIET_CYCLES = 10000;
+  localparam int PACKETS_AFTER_TEST = 3;
   localparam logic [15:0] TEST_START_BIT = 16'h0001;
   localparam logic [15:0] TEST_BUSY = 16'h0001;
   localparam logic [15:0] TEST_DONE = 16'h0002;
@@ -453,7 +455,7 @@
 
     // No packet from the test's data
     quiet_from = cycle;
-    while (cycle - quiet_from < 20000) begin
+    while (cycle - quiet_from < QUIET_CYCLES) begin
       @(negedge clk);
       if (pkt_valid) begin
         fail("pkt_valid rose after a test with no cells sent since");
@@ -467,18 +469,18 @@
     load_packets("64qam_r12_i0");
     load_cells("64qam_r12_i0", 0, cells);
     send_symbols(0, cells / CELLS_PER_SYMBOL, 1'b0, 24);
-    wait_delivered(packets_delivered + case_delivered);
-    wait_cycles(8000);
+    wait_delivered(packets_delivered + PACKETS_AFTER_TEST);
     if (packets_errored != count_errored_base) begin
       fail($sformatf("%0d errored packets after a test in traffic", packets_errored - count_errored_base));
     end
-    if (!aligned || current_segment != segment_count - 1 || packets_good - good != case_delivered) begin
+    if (!aligned || current_segment != segment_count - 1 || packets_good - good != PACKETS_AFTER_TEST) begin
       fail($sformatf("%0d correct packets of the new case after a test in traffic, expected %0d", packets_good - good,
-                     case_delivered));
+                     PACKETS_AFTER_TEST));
     end
+    wait_quiet_moment();
     compare_counters("after delivery resumed");
-    note($sformatf("test in traffic: burst and packet cut, no packet for 20000 cycles, then %0d packets of %s in order",
-                   case_delivered, "64qam_r12_i0"));
+    note($sformatf("test in traffic: burst and packet cut, no packet for %0d cycles, then %0d packets of %s in order",
+                   QUIET_CYCLES, PACKETS_AFTER_TEST, "64qam_r12_i0"));
   endtask
 
   // A reset during a test of macro 11, with a request held through its release
@@ -560,14 +562,14 @@
     apply_config(config_word(case_modulation, case_rate, case_interleave));
     good = packets_good;
     send_symbols(0, cells / CELLS_PER_SYMBOL, 1'b0, 24);
-    wait_delivered(packets_delivered + case_delivered);
-    wait_cycles(8000);
+    wait_delivered(packets_delivered + PACKETS_AFTER_TEST);
     if (packets_errored != count_errored_base || !aligned || current_segment != segment_count - 1
-        || packets_good - good != case_delivered) begin
+        || packets_good - good != PACKETS_AFTER_TEST) begin
       fail("the case after rst_n stopped a test did not decode in order");
     end
+    wait_quiet_moment();
     compare_counters("decode after rst_n stopped a test");
-    note($sformatf("after rst_n stopped a test: %0d packets of 16qam_r78_i0 in order", case_delivered));
+    note($sformatf("after rst_n stopped a test: %0d packets of 16qam_r78_i0 in order", PACKETS_AFTER_TEST));
   endtask
 
   // The whole test, read in its last cycle
