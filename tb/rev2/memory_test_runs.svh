@@ -123,11 +123,13 @@
   // Compare the packet counters with the checker
   task automatic compare_counters(input string what);
     logic [15:0] value;
+    int counted;
     for (int index = 0; index < 2; index++) begin
+      counted = index == 0 ? packets_delivered - count_delivered_base : packets_errored - count_errored_base;
       read_value(index == 0 ? ADDRESS_PACKETS : ADDRESS_ERRORED, value);
-      if (value !== 16'(index == 0 ? packets_delivered - count_delivered_base : packets_errored - count_errored_base)) begin
+      if (value !== 16'(counted)) begin
         fail($sformatf("%s: %s reads %0d, the checker counts %0d", what, index == 0 ? "PACKETS" : "ERRORED", value,
-                       index == 0 ? packets_delivered - count_delivered_base : packets_errored - count_errored_base));
+                       counted));
       end
     end
   endtask
