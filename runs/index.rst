@@ -431,6 +431,16 @@ the runs that decided something follow the table.
      - n/a
      - n/a
      - n/a
+   * - rev2-bench-1
+     - b8415ff
+     - revision 2's bench, fault runs and four-state runs on its first RTL, all passing, and each check failing on a bad input
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -474,3 +484,4 @@ Records
    eco4-1
    release-8
    power-basis-1
+   rev2-bench-1

@@ -1,0 +1,100 @@
+rev2-bench-1: revision 2's bench on its first RTL
+==================================================
+
+Revision 2's bench was written from the interface document and the specification while its RTL was written, and
+then run on the RTL as it landed. Every run passed on the RTL of commit c509613 with the interface change of
+b8415ff: the twelve runs that the design file names, in the sign-off command and under ``make rev2-bench`` with
+the macro pin rules bound, the five fault runs and the three four-state runs.
+
+Faults of the bench
+-------------------
+
+The first runs failed on faults of the bench, not of the RTL. The macro pin rules counted the power-up's unknown
+``rst_n`` as a reset and judged the macros from 19 ns, before the bench had driven the pin, and they took a test
+stopped by ``rst_n`` for a test port that skipped an operation, because they saw the reset only from its second
+edge. The rules now arm at the second ``clk`` edge with ``rst_n`` at 0 and see the reset at once. The runs'
+summary line followed ``BENCH PASS``, so ``make rev2-bench`` read every run as failed until it skipped that line.
+
+.. code-block:: text
+
+   BENCH FAIL macro pins: macro 9 (four_state_rev2_tb.dut.u_freq_deint.u_symbol_ram.u_macro.u_pin_rules):
+     A_MEN x, A_BIST_MEN x, A_BIST_EN x unknown at 19.146 ns
+   BENCH FAIL macro pins: macro 11 (wellfleet_fec_tb.dut.u_viterbi.u_survivor_ram.u_macro.u_pin_rules):
+     no operation at step 1530 of 5120 at 5769378.225 ns
+
+The simulator copies a task's body into every place that calls it, and the memory run's checks called the
+register handshake in some sixty places. The bench's largest file grew from 3.4 MB to 7.5 MB and took 9 minutes
+to compile. The memory run now passes every transfer to one process, and the file is 4.9 MB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Compile of the bench, four threads
+     - 9 min 4 s
+     - 2 min 43 s
+   * - Cycles of the memory run
+     - 1,102,172
+     - 1,025,090
+
+The second row comes from waiting for three packets after a test instead of the whole case.
+
+Results
+-------
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+           pass run/test=memory,cases=cases: BENCH PASS
+           note: the runs took 48 s in all; over 40 s makes gatesim and mutants slow
+   rev2: bench: 12 passed, 0 failed, 32 s
+   rev2: faults: 5 passed, 0 failed, 4 s
+   four-state rev2: PASS
+
+The sign-off command ran through a configuration written for the trial only, with the five macros and
+``design_rev2.json``, because revision 2 has no sign-off configuration yet. Its twelve runs took 48 s in all on a
+machine shared with other work. The memory run took 12.3 s of that, for 1,025,090 cycles, of which the whole test
+is 435,258. The other eleven took 36.2 s, where release-8 recorded 23.6 s for the same runs on release 1.6's RTL,
+so the machine ran about 1.5 times slower. At release-8's speed the twelve runs would take about 32 s, and the
+registers run that the memory run replaces took 2.4 s there.
+
+Checks seen to fail
+-------------------
+
+Each check was run on a bad input, a copy of the RTL with one change at macro 11's test port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Run
+     - Failure
+   * - Release 1.6's RTL
+     - ``memory``
+     - TEST_CONTROL reads 0000 after SINGLE and MACRO 5 are written
+   * - ``A_BIST_MEN`` tied high
+     - ``memory`` with the pin rules
+     - A_BIST_MEN high while A_BIST_EN is low, at 28.575 ns
+   * - Bit 37 of ``A_BIST_DIN`` inverted
+     - ``memory`` with the pin rules
+     - step 0: A_BIST_DIN 0000002000000000 at address 0, expected 0
+   * - The same
+     - ``memory`` as the sign-off runs it
+     - TEST_STATUS 00b5 in cycle 5,126 of a test of macro 11
+   * - The same
+     - fault run ``survivor``
+     - 10 of 11 cases missed: every fault reported at address 0, and the fault on macro 13 failed macro 11
+   * - ``A_BIST_MEN`` unknown while the test port is used
+     - four-state, 16QAM 2/3
+     - A_BIST_MEN x unknown at 4683233.046 ns
+
+Not checked
+-----------
+
+The meeting of a test's start with the last byte of a packet, cycle by cycle, which the interface document
+settles in b8415ff, is not swept: each trial needs a packet, and a packet comes only some 80,000 cycles after a
+test. The bench checks that the counters agree with the packets taken around each start. Coverage, mutants and the
+gate-level runs of the sign-off command were not run on revision 2.
