@@ -248,15 +248,34 @@
     start_test_at(next_edge(), word);
   endtask
 
-  // Start a test at the first edge from which a read lands an exact count of cycles after it
-  task automatic start_test_for_offset(input logic [15:0] word, input int offset, output real read_edge_ns);
+  // Start a test at the first edge from which a read lands a count of cycles after it, or as few cycles short
+  // of it as the clocks allow
+  // The two clocks' periods let a read land only at some counts after a start: those whose count times 11.43 ns
+  // lies within about one clk period of a multiple of 50 ns.
+  task automatic start_test_near_offset(input logic [15:0] word, input int offset, output real read_edge_ns,
+                                        output int reached);
     real edge_ns;
-    edge_ns = next_edge();
-    while (edge_for_offset(clk_edge_after(edge_ns), offset) < 0.0) begin
-      edge_ns = clear_edge_after(edge_ns + CFG_PERIOD_NS);
+    for (reached = offset; reached > offset - 8; reached--) begin
+      edge_ns = next_edge();
+      for (int tries = 0; tries < 100; tries++) begin
+        read_edge_ns = edge_for_offset(clk_edge_after(edge_ns), reached);
+        if (read_edge_ns > 0.0) begin
+          start_test_at(edge_ns, word);
+          return;
+        end
+        edge_ns = clear_edge_after(edge_ns + CFG_PERIOD_NS);
+      end
     end
-    read_edge_ns = edge_for_offset(clk_edge_after(edge_ns), offset);
-    start_test_at(edge_ns, word);
+    fail($sformatf("no start lets a read land within 8 cycles short of cycle %0d", offset));
+  endtask
+
+  // Start a test with a read landing exactly a count of cycles after it
+  task automatic start_test_for_offset(input logic [15:0] word, input int offset, output real read_edge_ns);
+    int reached;
+    start_test_near_offset(word, offset, read_edge_ns, reached);
+    if (reached != offset) begin
+      fail($sformatf("no start lets a read land exactly in cycle %0d", offset));
+    end
   endtask
 
   // Judge a TEST_STATUS value read a count of cycles after the start
@@ -601,6 +620,76 @@
     wait_test_end(TEST_DONE, "whole test");
     expect_test_registers(word & ~TEST_START_BIT, TEST_DONE, 16'h0000, "after the whole test");
     note($sformatf("whole test: BUSY in cycle %0d, DONE after it, no failure on 14 macros", WHOLE_CYCLES));
+  endtask
+
+  // A test of each macro alone, read in its last cycle
+  task automatic check_single_macros();
+    logic [15:0] word;
+    logic [15:0] value;
+    real read_edge_ns;
+    int reached;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      word = test_word(1'b1, 1'b1, macro);
+      start_test_near_offset(word, busy_cycles(1'b1, macro), read_edge_ns, reached);
+      port_transfer(read_edge_ns, 1'b0, ADDRESS_TEST_STATUS, 16'($urandom), value);
+      judge_status(value, reached, TEST_DONE, $sformatf("test of macro %0d", macro));
+      wait_test_end(TEST_DONE, $sformatf("test of macro %0d", macro));
+      expect_test_registers(word & ~TEST_START_BIT, TEST_DONE, 16'h0000, $sformatf("after a test of macro %0d", macro));
+      note($sformatf("macro %0d alone: BUSY in cycle %0d of %0d, DONE after it, no failure", macro, reached,
+                     busy_cycles(1'b1, macro)));
+    end
+  endtask
+
+  // A test's start against the last byte of a packet, released at clk edges around the starting write's access
+  // The byte is taken while pkt_valid is still high, up to the access cycle, and then counted. One cycle later
+  // pkt_valid is low and the packet is cut off. Each trial needs a packet, so this run is not one of the twelve.
+  task automatic sweep_start_meets_packet();
+    int cells;
+    int delivered;
+    real edge_ns;
+    string pattern;
+    int first_cut;
+    load_settings("16qam_r78_i0");
+    load_cells("16qam_r78_i0", 0, cells);
+    load_packets("16qam_r78_i0");
+    apply_config(config_word(case_modulation, case_rate, case_interleave));
+    pattern = "";
+    first_cut = 99;
+    for (int offset = -1; offset <= 6; offset++) begin
+
+      // Hold the last byte of the first packet
+      ready_mode = 2;
+      release_cycle = -1;
+      send_symbols(0, cells / CELLS_PER_SYMBOL, 1'b0, 24);
+      while (!(pkt_valid && packet_position == PACKET_BYTES - 1)) begin
+        @(negedge clk);
+        if (source_done() && cycle - last_packet_cycle > 200000) begin
+          fail("no packet for the start and packet meeting");
+        end
+      end
+      delivered = packets_delivered;
+
+      // Release it an offset of cycles after the first clk edge that follows the starting write's sampling edge
+      edge_ns = next_edge();
+      release_cycle = longint'($floor((edge_ns - period_ns / 2.0) / period_ns)) + 1 + offset;
+      start_test_at(edge_ns, test_word(1'b1, 1'b1, SURVIVOR_MACRO));
+      ready_mode = 0;
+      wait_test_end(TEST_DONE, $sformatf("test started against a byte released at offset %0d", offset));
+      compare_counters($sformatf("start against a byte released at offset %0d", offset));
+      if (packets_delivered == delivered + 1) begin
+        pattern = {pattern, "E"};
+        if (first_cut != 99) begin
+          fail($sformatf("byte taken after the packet was cut at a lower offset: %s", pattern));
+        end
+      end else begin
+        pattern = {pattern, "A"};
+        first_cut = first_cut == 99 ? offset : first_cut;
+      end
+    end
+    if (first_cut == 99 || first_cut == -1) begin
+      fail($sformatf("the sweep missed the starting write's access: %s", pattern));
+    end
+    note($sformatf("last byte released at offsets -1 to 6 (E taken and counted, A cut off): %s", pattern));
   endtask
 
   task automatic run_memory_tests();

@@ -1944,6 +1944,14 @@ module wellfleet_fec_tb;
         check_traffic_registers();
         run_memory_tests();
       end
+      "single_macros": begin
+        watchdog_cycles = 600000;
+        check_single_macros();
+      end
+      "start_meets_packet": begin
+        watchdog_cycles = 1200000;
+        sweep_start_meets_packet();
+      end
       "resets": begin
         watchdog_cycles = 700000;
         run_resets();
