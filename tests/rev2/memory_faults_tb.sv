@@ -204,7 +204,8 @@ module memory_faults_tb;
     return -1;
   endfunction
 
-  // Run a test of one macro with the fault in force and compare the outcome with the reference
+  // Run a test of one macro, or of all with tested at -1, with the fault in force and compare the outcome with
+  // the reference
   task automatic fault_case(input int tested, input string what);
     logic [15:0] status;
     logic [15:0] address;
@@ -212,13 +213,17 @@ module memory_faults_tb;
     int expected_address;
     int polls;
     longint start_cycle;
-    expected_address = first_failing_address(tested);
-    expected_status = expected_address >= 0 ? 16'h0006 | 16'(tested << 4) : 16'h0002;
+    int failing;
+    string scope;
+    failing = tested >= 0 ? tested : sram_faults_pkg::macro;
+    scope = tested >= 0 ? $sformatf("macro %0d", tested) : "every macro";
+    expected_address = first_failing_address(failing);
+    expected_status = expected_address >= 0 ? 16'h0006 | 16'(failing << 4) : 16'h0002;
     start_cycle = cycle;
-    write_register(ADDRESS_TEST_CONTROL, 16'h0003 | 16'(tested << 2));
+    write_register(ADDRESS_TEST_CONTROL, tested >= 0 ? 16'h0003 | 16'(tested << 2) : 16'h0001);
     polls = 0;
     do begin
-      repeat (2000) @(posedge clk);
+      repeat (tested >= 0 ? 2000 : 20000) @(posedge clk);
       read_register(ADDRESS_TEST_STATUS, status);
       polls = polls + 1;
       if (polls > 30) begin
@@ -230,11 +235,11 @@ module memory_faults_tb;
     if (status !== expected_status || (expected_address >= 0 && address !== 16'(expected_address))
         || (expected_address < 0 && address !== 16'h0000)) begin
       cases_failed = cases_failed + 1;
-      $display("memory faults: MISS %s, macro %0d tested: TEST_STATUS %04h TEST_ADDRESS %0d, expected %04h and %0d",
-               what, tested, status, address, expected_status, expected_address < 0 ? 0 : expected_address);
+      $display("memory faults: MISS %s, %s tested: TEST_STATUS %04h TEST_ADDRESS %0d, expected %04h and %0d",
+               what, scope, status, address, expected_status, expected_address < 0 ? 0 : expected_address);
     end else begin
-      $display("memory faults: pass %s, macro %0d tested: TEST_STATUS %04h TEST_ADDRESS %0d (%0d cycles)", what,
-               tested, status, address, cycle - start_cycle);
+      $display("memory faults: pass %s, %s tested: TEST_STATUS %04h TEST_ADDRESS %0d (%0d cycles)", what, scope,
+               status, address, cycle - start_cycle);
     end
   endtask
 
@@ -317,6 +322,16 @@ module memory_faults_tb;
       end
       "branch": begin
         shape_faults(12);
+      end
+      "whole": begin
+
+        // The whole test goes on past a failure and reports the failing macro
+        sram_faults_pkg::macro = 9;
+        sram_faults_pkg::kind = sram_faults_pkg::COUPLING_INVERT;
+        sram_faults_pkg::address = 700;
+        sram_faults_pkg::other = 12;
+        sram_faults_pkg::bit_index = 11;
+        fault_case(-1, $sformatf("%s in a test of all macros", sram_faults_pkg::describe()));
       end
       "codeword": begin
         shape_faults(13);
