@@ -64,13 +64,17 @@ $(REV2_BENCH_DIR)/obj/bench: $(REV2_DESIGN) $(REV2_RTL_FILES) $(REV2_BENCH_FILES
 	$(call rev2_build,$(REV2_BENCH_DIR),$(REV2_BENCH_TOP),$(REV2_BENCH_INC) $(REV2_CELLS) $(REV2_CORE_MODEL) \
 	  $(REV2_MACRO_MODELS) $(REV2_RTL_FILES) $(REV2_PIN_RULES) $(REV2_BENCH_FILES))
 
+# Runs beyond the sign-off command's twelve
+REV2_OWN_RUNS = '+test=single_macros +cases=$(REV2_CASES)' '+test=start_meets_packet +cases=$(REV2_CASES)'
+
 rev2-bench: $(ECO1_DIR)/source.done $(REV2_BENCH_DIR)/obj/bench
-	$(call rev2_runs,$(REV2_BENCH_DIR),jq -r '.bench.plusargs[]' $(REV2_DESIGN),+period_ns=$(REV2_PERIOD_NS),bench)
+	$(call rev2_runs,$(REV2_BENCH_DIR),{ jq -r '.bench.plusargs[]' $(REV2_DESIGN); printf '%s\n' $(REV2_OWN_RUNS); },\
+	  +period_ns=$(REV2_PERIOD_NS),bench)
 
 # Faults in a copy of the kit's SRAM model, made here from the installed kit, one run a macro shape with a seed of
 # its own for the fault places
 REV2_FAULT_RUNS = '+group=line +seed=11' '+group=symbol +seed=12' '+group=survivor +seed=13' '+group=branch +seed=14' \
-                  '+group=codeword +seed=15'
+                  '+group=codeword +seed=15' '+group=whole'
 REV2_FAULT_FILES = tests/rev2/sram_faults_pkg.sv tests/rev2/faulty_sram_model.py tests/rev2/memory_faults_tb.sv
 
 $(REV2_FAULTS_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v: $(REV2_CORE_MODEL) tests/rev2/faulty_sram_model.py
