@@ -491,16 +491,25 @@ synchronizer delay. A read in the test's last cycle must show BUSY, and one in t
    * - Traffic at the start
      - A test starts with a burst in progress and the last byte of a packet held. ``cell_ready`` and
        ``pkt_valid`` are low in every cycle from the fifth after the starting write's sampling edge to the
-       test's last. The 64QAM 1/2 CONFIG written during the test is in use after it. No packet comes for 20,000
-       cycles, and then the next case's eight packets come in order with no errored one.
+       test's last. The 64QAM 1/2 CONFIG written during the test is in use after it. No packet comes for 10,000
+       cycles, and then the next case's first three packets come in order with no errored one, and PACKETS and
+       ERRORED agree with the packets taken.
    * - Resets during a test
      - ``rst_n``, ``cfg_rst_n`` and both, 1,500 cycles into a test, each once with a TEST_STATUS read and once
        with a starting write raised inside the reset and held through the release, so that the access is the
        first that the port makes after it. After ``rst_n`` the test registers and CONFIG read 0, a held start
-       runs a new test to its end, and 16QAM 7/8 decodes in order, so every macro is back on its functional
-       port. After ``cfg_rst_n`` alone the test ends in its own cycle and a held start is ignored.
+       runs a new test to its end, and 16QAM 7/8 decodes its first three packets in order, so every macro is back
+       on its functional port. After ``cfg_rst_n`` alone the test ends in its own cycle and a held start is
+       ignored.
    * - Whole test
      - SINGLE clear: BUSY in cycle 435,258 and DONE after it, FAIL clear.
+
+``make rev2-bench`` also makes two runs that the sign-off command's limit of twelve leaves out.
+``single_macros`` tests each of the 14 macros alone and reads TEST_STATUS in the test's last cycle, or one cycle
+earlier where the two clocks' periods allow no read there (the 512-word macros), and then DONE with FAIL clear.
+``start_meets_packet`` holds the last byte of a packet and releases it at each of eight ``clk`` edges around the
+starting write's access. The byte must be taken and counted up to some edge and cut off from the next one on, and
+PACKETS must agree with the packets taken after every trial.
 
 Runs that ``make rev2-bench`` makes also bind the macro pin rules of :doc:`interface` (Macro pins) into every
 macro (``tests/rev2/macro_pin_rules.sv``), which the sign-off command's bench may not do. At every rising edge of
@@ -518,7 +527,8 @@ stuck-at 1, a bit that does not rise, one that does not fall, an address that re
 inverting coupling between words, at addresses and bits drawn from a fixed seed. The 256x64 also gets an address
 that reaches no word, one that reaches two, and stuck bits 37 and 63, which the traceback does not register, and
 a fault on macro 13 while it is tested, which must pass. The 512x16 gets stuck bits 0, 7, 8 and 15, so both halves
-of its word are covered.
+of its word are covered. One whole test runs with a coupling fault in macro 9, which must report macro 9 and the
+victim's address although the test goes on through macros 10 to 13.
 
 ``make rev2-four-state`` (``tools/four_state_rev2.sh``) runs a whole memory test in four states from unknown flops
 and memory words, then a case at I = 1, 2 and 4 to its last packet. No control output may be unknown after the

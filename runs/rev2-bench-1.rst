@@ -91,10 +91,26 @@ Each check was run on a bad input, a copy of the RTL with one change at macro 11
      - four-state, 16QAM 2/3
      - A_BIST_MEN x unknown at 4683233.046 ns
 
+Runs beyond the twelve
+----------------------
+
+``single_macros`` first hung: the search for a start from which a read lands in a test's last cycle never ended
+for the 512-word macros. A read can land only at counts whose length in 11.43 ns steps lies within about one clk
+period of a multiple of 50 ns, and 10,246 cycles do not. The search is now bounded and takes the nearest count
+below, 10,245 for those macros. ``start_meets_packet`` settles the meeting that b8415ff added to the interface
+document: the last byte released at offsets -1 to 2 from the first ``clk`` edge after the starting write's
+sampling edge was taken and counted, and from 3 on it was cut off.
+
+.. code-block:: text
+
+   [417680] macro 11 alone: BUSY in cycle 5126 of 5126, DONE after it, no failure
+   [428148] macro 12 alone: BUSY in cycle 10245 of 10246, DONE after it, no failure
+   macro pins: 438615 cycles and 6140610 macro edges checked, tests completed by macro 0 to 13: 1 1 1 1 1 1 1 1 1 1 1 1 1 1
+   [692151] last byte released at offsets -1 to 6 (E taken and counted, A cut off): EEEEAAAA
+
 Not checked
 -----------
 
-The meeting of a test's start with the last byte of a packet, cycle by cycle, which the interface document
-settles in b8415ff, is not swept: each trial needs a packet, and a packet comes only some 80,000 cycles after a
-test. The bench checks that the counters agree with the packets taken around each start. Coverage, mutants and the
-gate-level runs of the sign-off command were not run on revision 2.
+Coverage, mutants and the gate-level runs of the sign-off command were not run on revision 2, and neither was the
+timed simulation of a memory test. The sign-off command's runs cannot bind the macro pin rules, so they hold only
+in ``make rev2-bench``, ``make rev2-faults`` and ``make rev2-four-state``.
