@@ -4,7 +4,8 @@ rev2-bench-1: revision 2's bench on its first RTL
 Revision 2's bench was written from the interface document and the specification while its RTL was written, and
 then run on the RTL as it landed. Every run passed on the RTL of commit c509613 with the interface change of
 b8415ff: the twelve runs that the design file names, in the sign-off command and under ``make rev2-bench`` with
-the macro pin rules bound, the five fault runs and the three four-state runs.
+the macro pin rules bound, the two runs beyond them, the six fault runs with their 41 faults, and the three
+four-state runs.
 
 Faults of the bench
 -------------------
@@ -50,13 +51,17 @@ Results
    PASS  bench        16 of 16 items passed
            pass run/test=memory,cases=cases: BENCH PASS
            note: the runs took 48 s in all; over 40 s makes gatesim and mutants slow
-   rev2: bench: 12 passed, 0 failed, 32 s
-   rev2: faults: 5 passed, 0 failed, 4 s
+   rev2: test_memory PASS in 21 s
+   rev2: bench: 14 passed, 0 failed, 34 s
+   rev2: group_whole PASS in 7 s
+   rev2: faults: 6 passed, 0 failed, 8 s
+   four-state rev2: qpsk_r56_i4 took 15 s
    four-state rev2: PASS
 
-The sign-off command ran through a configuration written for the trial only, with the five macros and
+``make rev2-bench`` and ``make rev2-faults`` run four at a time, with the macro pin rules bound, so their times
+are wall-clock for all runs together. The sign-off command ran through a configuration written for the trial only, with the five macros and
 ``design_rev2.json``, because revision 2 has no sign-off configuration yet. Its twelve runs took 48 s in all on a
-machine shared with other work. The memory run took 12.3 s of that, for 1,025,090 cycles, of which the whole test
+machine busy with other jobs. The memory run took 12.3 s of that, for 1,025,090 cycles, of which the whole test
 is 435,258. The other eleven took 36.2 s, where release-8 recorded 23.6 s for the same runs on release 1.6's RTL,
 so the machine ran about 1.5 times slower. At release-8's speed the twelve runs would take about 32 s, and the
 registers run that the memory run replaces took 2.4 s there.
