@@ -491,9 +491,10 @@ synchronizer delay. A read in the test's last cycle must show BUSY, and one in t
    * - Traffic at the start
      - A test starts with a burst in progress and the last byte of a packet held. ``cell_ready`` and
        ``pkt_valid`` are low in every cycle from the fifth after the starting write's sampling edge to the
-       test's last. The 64QAM 1/2 CONFIG written during the test is in use after it. No packet comes for 10,000
-       cycles, and then the next case's first three packets come in order with no errored one, and PACKETS and
-       ERRORED agree with the packets taken.
+       test's last. The 16QAM 2/3 CONFIG at I = 1 written during the test is in use after it, and the delay lines,
+       which hold the test's words, fill again. No packet comes for 10,000 cycles, and after the fill the next
+       case's first three packets come in order with no errored one, and PACKETS and ERRORED agree with the
+       packets taken.
    * - Resets during a test
      - ``rst_n``, ``cfg_rst_n`` and both, 1,500 cycles into a test, each once with a TEST_STATUS read and once
        with a starting write raised inside the reset and held through the release, so that the access is the

@@ -466,13 +466,19 @@
                    packet_position + 1, packets_delivered + 1));
 
     // Start the test and write the next case's CONFIG during it
+    // The next case has I = 1, so the delay lines that the test wrote must fill again before any packet.
     start_test(test_word(1'b1, 1'b1, SURVIVOR_MACRO));
     ready_mode = 0;
-    load_settings("64qam_r12_i0");
+    load_settings("16qam_r23_i1");
     write_value(ADDRESS_CONFIG, config_word(case_modulation, case_rate, case_interleave));
     wait_test_end(TEST_DONE, "test in traffic");
     expect_value(ADDRESS_CONFIG, config_word(case_modulation, case_rate, case_interleave),
                     "CONFIG written during a test in traffic");
+    read_value(ADDRESS_STATUS, value);
+    if (value[1:0] !== 2'b10) begin
+      fail($sformatf("STATUS %04h after a test with I = 1 written during it, expected the fill and nothing pending",
+                     value));
+    end
 
     // No packet from the test's data
     quiet_from = cycle;
@@ -487,8 +493,8 @@
     // Deliver the next case with the configuration written during the test
     count_errored_base = packets_errored;
     good = packets_good;
-    load_packets("64qam_r12_i0");
-    load_cells("64qam_r12_i0", 0, cells);
+    load_packets("16qam_r23_i1");
+    load_cells("16qam_r23_i1", 0, cells);
     send_symbols(0, cells / CELLS_PER_SYMBOL, 1'b0, 24);
     wait_delivered(packets_delivered + PACKETS_AFTER_TEST);
     if (packets_errored != count_errored_base) begin
@@ -501,7 +507,7 @@
     wait_quiet_moment();
     compare_counters("after delivery resumed");
     note($sformatf("test in traffic: burst and packet cut, no packet for %0d cycles, then %0d packets of %s in order",
-                   QUIET_CYCLES, PACKETS_AFTER_TEST, "64qam_r12_i0"));
+                   QUIET_CYCLES, PACKETS_AFTER_TEST, "16qam_r23_i1 after the fill"));
   endtask
 
   // A reset during a test of macro 11, with a request held through its release
