@@ -487,7 +487,9 @@ synchronizer delay. A read in the test's last cycle must show BUSY, and one in t
      - Two tests: BUSY in cycle 5,126 and DONE in cycle 5,127. During the first, every register reads as
        specified (STATUS 0x0000 at I = 0, counters kept). During the second, starts with and without START and
        with another MACRO are ignored and the end does not move, CONFIG (I = 1) is applied at once and the fill
-       shows after the test, and CLEAR clears the counters.
+       shows after the test, and CLEAR clears the counters. A start whose access falls in a test's last cycle is
+       ignored, and one in the first cycle after it starts a test of macro 13, which ends in its own exact
+       cycle.
    * - Traffic at the start
      - A test starts with a burst in progress and the last byte of a packet held. ``cell_ready`` and
        ``pkt_valid`` are low in every cycle from the fifth after the starting write's sampling edge to the

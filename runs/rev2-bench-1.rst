@@ -40,7 +40,10 @@ to compile. The memory run now passes every transfer to one process, and the fil
      - 1,102,172
      - 1,025,090
 
-The second row comes from waiting for three packets after a test instead of the whole case.
+The second row comes from waiting for three packets after a test instead of the whole case. Two cases were added
+after that: the case after a test in traffic runs at I = 1, so that its packets come only after the delay lines
+that the test wrote have filled again, and a start in a test's last cycle and in the cycle after it. They bring
+the run to 1,119,145 cycles.
 
 Results
 -------

@@ -436,6 +436,20 @@
       fail($sformatf("STATUS %04h after a test with I = 1 written during it, expected the fill", value));
     end
     note($sformatf("macro 11: DONE from cycle %0d, starts during the test ignored, CONFIG applied", SURVIVOR_CYCLES + 1));
+
+    // A start in the test's last cycle is ignored
+    start_test_for_offset(word, SURVIVOR_CYCLES, read_edge_ns);
+    port_transfer(read_edge_ns, 1'b1, ADDRESS_TEST_CONTROL, test_word(1'b1, 1'b1, 13), value);
+    wait_test_end(TEST_DONE, "start in the last cycle of a test");
+    expect_test_registers(word & ~TEST_START_BIT, TEST_DONE, 16'h0000, "after a start in the last cycle of a test");
+
+    // A start in the first cycle after it runs a test of its own
+    start_test_for_offset(word, SURVIVOR_CYCLES + 1, read_edge_ns);
+    start_test_at(read_edge_ns, test_word(1'b1, 1'b1, 13));
+    wait_test_end(TEST_DONE, "test started in the first cycle after another");
+    expect_test_registers(test_word(1'b0, 1'b1, 13), TEST_DONE, 16'h0000, "after a test started in the first cycle after another");
+    note($sformatf("macro 11: a start in cycle %0d ignored, one in cycle %0d tests macro 13 in %0d cycles", SURVIVOR_CYCLES,
+                   SURVIVOR_CYCLES + 1, busy_cycles(1'b1, 13)));
   endtask
 
   // Traffic when a test starts: a burst in progress and the last byte of a packet held
