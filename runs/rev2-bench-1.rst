@@ -53,7 +53,10 @@ Results
    PASS  design       14 of 14 items passed
    PASS  bench        16 of 16 items passed
            pass run/test=memory,cases=cases: BENCH PASS
-           note: the runs took 48 s in all; over 40 s makes gatesim and mutants slow
+           note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed
+           pass lines: 99.401 % (at least 90), 1825 of 1836 covered
+           pass branches: 99.158 % (at least 90), 1060 of 1069 covered
    rev2: test_memory PASS in 21 s
    rev2: bench: 14 passed, 0 failed, 34 s
    rev2: group_whole PASS in 7 s
@@ -63,11 +66,11 @@ Results
 
 ``make rev2-bench`` and ``make rev2-faults`` run four at a time, with the macro pin rules bound, so their times
 are wall-clock for all runs together. The sign-off command ran through a configuration written for the trial only, with the five macros and
-``design_rev2.json``, because revision 2 has no sign-off configuration yet. Its twelve runs took 48 s in all on a
-machine busy with other jobs. The memory run took 12.3 s of that, for 1,025,090 cycles, of which the whole test
-is 435,258. The other eleven took 36.2 s, where release-8 recorded 23.6 s for the same runs on release 1.6's RTL,
-so the machine ran about 1.5 times slower. At release-8's speed the twelve runs would take about 32 s, and the
-registers run that the memory run replaces took 2.4 s there.
+``design_rev2.json``, because revision 2 has no sign-off configuration yet. Its twelve runs took 43 s in all on a
+machine busy with other jobs, before the two boundary starts were added. The memory run took 11.6 s of that, for
+1,098,096 cycles, of which the whole test is 435,258. The other eleven took 31.4 s, where release-8 recorded
+23.6 s for the same runs on release 1.6's RTL, so the machine ran about 1.3 times slower. At release-8's speed the
+twelve runs would take about 32 s, and the registers run that the memory run replaces took 2.4 s there.
 
 Checks seen to fail
 -------------------
@@ -119,6 +122,7 @@ sampling edge was taken and counted, and from 3 on it was cut off.
 Not checked
 -----------
 
-Coverage, mutants and the gate-level runs of the sign-off command were not run on revision 2, and neither was the
-timed simulation of a memory test. The sign-off command's runs cannot bind the macro pin rules, so they hold only
+Mutants and the gate-level runs of the sign-off command were not run on revision 2, and neither was the timed
+simulation of a memory test. Coverage ran once, before the two boundary starts were added. Of the memory test
+controller it left two branches, a start seen in two of its states. The sign-off command's runs cannot bind the macro pin rules, so they hold only
 in ``make rev2-bench``, ``make rev2-faults`` and ``make rev2-four-state``.
