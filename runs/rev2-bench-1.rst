@@ -123,6 +123,7 @@ Not checked
 -----------
 
 Mutants and the gate-level runs of the sign-off command were not run on revision 2, and neither was the timed
-simulation of a memory test. Coverage ran once, before the two boundary starts were added. Of the memory test
-controller it left two branches, a start seen in two of its states. The sign-off command's runs cannot bind the macro pin rules, so they hold only
+simulation of a memory test. Coverage ran before and after the two boundary starts were added, with the same
+figures. Of the memory test controller it leaves two branches, the arms without a start at lines 163 and 312 of
+``rtl/rev2/memory_test.sv``. The sign-off command's runs cannot bind the macro pin rules, so they hold only
 in ``make rev2-bench``, ``make rev2-faults`` and ``make rev2-four-state``.
