@@ -1,0 +1,139 @@
+# Release 2.0: revision 2 of the main block
+
+REV2_DIR = build/rev2
+REV2_FLOW_DIR = $(REV2_DIR)/flow
+REV2_LAYOUT = $(REV2_FLOW_DIR)/finish
+REV2_CONFIG = signoff/$(DESIGN_NAME)_rev2.toml
+REV2_SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)-rev2
+REV2_STAGES = synth floorplan gplace stitch place cts route eco cures decap finish
+
+.PHONY: rev2 rev2-ci-flow rev2-equivalence $(addprefix rev2-,$(REV2_STAGES)) rev2-own-reset_tree rev2-own-noise
+
+# Revision 2's layout to GDS, with its picture
+rev2:
+	@$(MAKE) --no-print-directory VARIANT=rev2 rev2-layout
+
+# One stage of revision 2's flow, with the stages before it
+$(addprefix rev2-,synth floorplan gplace stitch place cts route eco):
+	@$(MAKE) --no-print-directory VARIANT=rev2 $(patsubst rev2-%,%,$@)
+
+rev2-cures rev2-decap rev2-finish:
+	@$(MAKE) --no-print-directory VARIANT=rev2 $(REV2_FLOW_DIR)/$(patsubst rev2-%,%,$@)/$(DESIGN_NAME).odb
+
+# CI's flow checks, the early sign-off and equivalence on revision 2's flow through global placement
+rev2-ci-flow:
+	@$(MAKE) --no-print-directory VARIANT=rev2 ci-flow
+	@$(MAKE) --no-print-directory rev2-equivalence
+
+rev2-equivalence:
+	@$(MAKE) --no-print-directory VARIANT=rev2 equivalence EQUIVALENCE_DIR=$(CI_DIR)/equivalence_rev2
+
+# The reset tree and the noise estimate on a layout of revision 2, by default the last, on the sign-off run's
+# parasitics, where %s stands for the sign-off's corner name. The noise check also takes %c for the flow's,
+# so REV2_CHECK_SPEF=build/rev2/flow/finish/openroad/wellfleet_fec_%c.spef reads the extraction that the
+# rounds read.
+REV2_CHECK_LAYOUT ?= $(REV2_LAYOUT)
+REV2_CHECK_SPEF ?= $(REV2_SIGNOFF_DIR)/parasitics/%s.spef
+
+rev2-own-reset_tree:
+	CHECK_DEF=$(REV2_CHECK_LAYOUT)/$(DESIGN_NAME).def CHECK_SPEF=$(REV2_CHECK_SPEF) CHECK_CORNERS="slow fast" \
+	  CHECK_RESET_MAX_FANOUT=8 CHECK_RESET_MAX_ARRIVAL=3.0 CHECK_RESET_MAX_DEPTH= \
+	  $(OPENROAD) -no_init -no_splash -exit signoff/checks/reset_tree.tcl
+
+rev2-own-noise:
+	CHECK_DEF=$(REV2_CHECK_LAYOUT)/$(DESIGN_NAME).def CHECK_SPEF=$(REV2_CHECK_SPEF) $(LAYOUT_RUN) signoff/checks/noise.tcl
+
+ifeq ($(VARIANT),rev2)
+
+# Noise cures on the routed layout, one net a round on OpenROAD's extraction of the layout before it, until
+# no net ahead of a set or reset pin is named or ECO3_ROUNDS have run. Each round is an extraction, a
+# session of cures and one of routing, as in ECO 3. A round's layouts and parasitics are removed once the
+# next round has routed, since 20 rounds would keep some 13 GB, and its lists stay.
+$(FLOW_DIR)/cures/inputs.sha: $(call stage_db,eco) FORCE
+	$(call refresh_stamp,$(call stage_db,eco) $(ECO3_ROUND_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC_FILE),$(ECO3_PATCH_SETTINGS))
+
+$(FLOW_DIR)/cures/$(DESIGN_NAME).odb: $(FLOW_DIR)/cures/inputs.sha
+	@echo "cures: cures by rounds, flow/eco3_cures.tcl and flow/eco3_route.tcl"
+	@rm -rf $(FLOW_DIR)/cures_cures_* $(FLOW_DIR)/cures_route_* $(FLOW_DIR)/cures_spef_* $(FLOW_DIR)/cures/*.txt $(FLOW_DIR)/cures/*.log
+	@input=eco; rounds=""; \
+	for round in $$(seq 0 $(ECO3_ROUNDS)); do \
+	  EXTRACT_DEF=$(FLOW_DIR)/$$input/$(DESIGN_NAME).def EXTRACT_DIR=$(FLOW_DIR)/cures_spef_$$round \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/eco3_extract.tcl > $(FLOW_DIR)/cures/extract_$$round.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/cures/extract_$$round.log; exit 1; }; \
+	  ECO3_PASS=cures ECO3_PASS_TAG= ECO3_ROUND=$$round FLOW_INPUT=$$input ECO3_SPEF_DIR=$(FLOW_DIR)/cures_spef_$$round \
+	    $(LAYOUT_RUN) flow/eco3_cures.tcl > $(FLOW_DIR)/cures/cures_$$round.log 2>&1 || { tail -40 $(FLOW_DIR)/cures/cures_$$round.log; exit 1; }; \
+	  grep -h "^eco3_cures:" $(FLOW_DIR)/cures/cures_$$round.log; \
+	  rm -rf $(FLOW_DIR)/cures_spef_$$round; \
+	  if ! grep -q . $(FLOW_DIR)/cures_cures_$$round/changed_nets.txt; then \
+	    rm -f $(FLOW_DIR)/cures_cures_$$round/$(DESIGN_NAME).*; \
+	    if test $$round -gt 0; then break; else continue; fi; \
+	  fi; \
+	  ECO3_PASS=cures ECO3_ROUND=$$round FLOW_INPUT=cures_cures_$$round $(LAYOUT_RUN) flow/eco3_route.tcl \
+	    > $(FLOW_DIR)/cures/route_$$round.log 2>&1 || { tail -40 $(FLOW_DIR)/cures/route_$$round.log; exit 1; }; \
+	  grep -h "^eco3_route:" $(FLOW_DIR)/cures/route_$$round.log; \
+	  rm -f $(FLOW_DIR)/cures_cures_$$round/$(DESIGN_NAME).*; \
+	  if test $$input != eco; then rm -f $(FLOW_DIR)/$$input/$(DESIGN_NAME).* $(FLOW_DIR)/$$input/$(DESIGN_NAME)_*.spef; fi; \
+	  input=cures_route_$$round; rounds="$$rounds $$round"; \
+	done; \
+	for name in added removed removed_nets changed_nets cures; do \
+	  for folder in $$(ls -dv $(FLOW_DIR)/cures_cures_*); do cat $$folder/$$name.txt; done | grep -v '^$$' > $(FLOW_DIR)/cures/$$name.txt; \
+	done; \
+	cat $(FLOW_DIR)/cures_route_*/corridors.txt /dev/null | sort -u > $(FLOW_DIR)/cures/corridors.txt; \
+	for suffix in .odb .def _slow.spef _typ.spef _fast.spef; do \
+	  cp $(FLOW_DIR)/$$input/$(DESIGN_NAME)$$suffix $(FLOW_DIR)/cures/; \
+	done; \
+	named=$$(sed -n 's/^round [0-9]*: \([0-9]*\) named.*/\1/p' $(FLOW_DIR)/cures/cures.txt | tail -1); \
+	echo "cures: rounds routed:$${rounds:- none}, the layout of $$input, $$(wc -l < $(FLOW_DIR)/cures/added.txt) cells added, $$named named in the last round"
+
+# Decap on every free site whose Metal1 keeps the spacing to the routing, then plain fill in the gaps
+REV2_DECAP_SETTINGS = ECO4_DECAP_CELLS ECO4_METAL1_SPACING FILL_CELLS TOOL_VERSIONS
+$(FLOW_DIR)/decap/inputs.sha: $(call stage_db,cures) decap-capacitance FORCE
+	$(call refresh_stamp,$(call stage_db,cures) $(DECAP_DIR)/capacitance.tsv flow/rev2_decap.tcl flow/setup.tcl $(SDC_FILE),$(REV2_DECAP_SETTINGS))
+
+$(FLOW_DIR)/decap/$(DESIGN_NAME).odb: $(FLOW_DIR)/decap/inputs.sha
+	@echo "decap: running flow/rev2_decap.tcl"
+	@FLOW_INPUT=cures DECAP_CAPACITANCE=$(DECAP_DIR)/capacitance.tsv $(LAYOUT_RUN) flow/rev2_decap.tcl \
+	  > $(FLOW_DIR)/decap/log.txt 2>&1 || { tail -40 $(FLOW_DIR)/decap/log.txt; exit 1; }
+	@grep -h "^decap:" $(FLOW_DIR)/decap/log.txt
+
+# Final views: netlist, extraction and reports, with the reset tree's recovery and removal
+REV2_FINISH_SETTINGS = $(FINAL_SETTINGS) ECO4_DECAP_CELLS VIEW_SLOW_LIB_FILES VIEW_FAST_LIB_FILES
+$(FLOW_DIR)/finish/inputs.sha: $(call stage_db,decap) FORCE
+	$(call refresh_stamp,$(call stage_db,decap) flow/rev2_finish.tcl flow/setup_corners.tcl flow/reports.tcl flow/extract.tcl \
+	  flow/path_tables.tcl $(SDC_FILE) $(SHIFT_SDC_FILE),$(REV2_FINISH_SETTINGS))
+
+$(FLOW_DIR)/finish/$(DESIGN_NAME).odb: $(FLOW_DIR)/finish/inputs.sha
+	@echo "finish: running flow/rev2_finish.tcl"
+	@FLOW_INPUT=decap $(LAYOUT_RUN) flow/rev2_finish.tcl > $(FLOW_DIR)/finish/log.txt 2>&1 || { tail -40 $(FLOW_DIR)/finish/log.txt; exit 1; }
+	@grep -h "^finish:" $(FLOW_DIR)/finish/log.txt
+
+# GDS, merged from the final DEF and the kit's cell and SRAM layouts
+$(REV2_LAYOUT)/gds.sha: $(call stage_db,finish) FORCE
+	$(call refresh_stamp,$(REV2_LAYOUT)/$(DESIGN_NAME).def flow/gds.py,$(GDS_SETTINGS))
+
+$(REV2_LAYOUT)/$(DESIGN_NAME).gds: $(REV2_LAYOUT)/gds.sha
+	@echo "gds: merging $(REV2_LAYOUT)/$(DESIGN_NAME).def"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd def=$(REV2_LAYOUT)/$(DESIGN_NAME).def -rd gds=$@ -rd tech=$(LYT_FILE) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(GDS_FILES)" > $(REV2_LAYOUT)/gds.log 2>&1 \
+	  || { tail -20 $(REV2_LAYOUT)/gds.log; rm -f $@; exit 1; }
+	@grep -h "^gds: wrote" $(REV2_LAYOUT)/gds.log
+
+# Picture of the routed layout
+$(REV2_PICTURE): $(call stage_db,finish) flow/routed_picture.tcl
+	@PICTURE_DEF=$(REV2_LAYOUT)/$(DESIGN_NAME).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash flow/routed_picture.tcl > $(REV2_LAYOUT)/picture.log 2>&1 \
+	  || { tail -20 $(REV2_LAYOUT)/picture.log; exit 1; }
+	@echo "picture: $@"
+
+# The final layout's parasitics as OpenROAD extracts them, which the rounds read, for the noise check
+$(REV2_LAYOUT)/openroad/$(DESIGN_NAME)_slow.spef: $(call stage_db,finish) flow/eco3_extract.tcl
+	@EXTRACT_DEF=$(REV2_LAYOUT)/$(DESIGN_NAME).def EXTRACT_DIR=$(REV2_LAYOUT)/openroad \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/eco3_extract.tcl > $(REV2_LAYOUT)/extract.log 2>&1 \
+	  || { tail -20 $(REV2_LAYOUT)/extract.log; exit 1; }
+	@grep -h "^eco3_extract:" $(REV2_LAYOUT)/extract.log
+
+.PHONY: rev2-layout
+rev2-layout: $(call stage_db,finish) $(REV2_LAYOUT)/$(DESIGN_NAME).gds $(REV2_PICTURE) $(PLACED_PICTURE) \
+  $(REV2_LAYOUT)/openroad/$(DESIGN_NAME)_slow.spef
+
+endif
