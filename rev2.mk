@@ -108,32 +108,32 @@ $(FLOW_DIR)/finish/$(DESIGN_NAME).odb: $(FLOW_DIR)/finish/inputs.sha
 	@grep -h "^finish:" $(FLOW_DIR)/finish/log.txt
 
 # GDS, merged from the final DEF and the kit's cell and SRAM layouts
-$(REV2_LAYOUT)/gds.sha: $(call stage_db,finish) FORCE
-	$(call refresh_stamp,$(REV2_LAYOUT)/$(DESIGN_NAME).def flow/gds.py,$(GDS_SETTINGS))
+$(FLOW_DIR)/finish/gds.sha: $(call stage_db,finish) FORCE
+	$(call refresh_stamp,$(FLOW_DIR)/finish/$(DESIGN_NAME).def flow/gds.py,$(GDS_SETTINGS))
 
-$(REV2_LAYOUT)/$(DESIGN_NAME).gds: $(REV2_LAYOUT)/gds.sha
-	@echo "gds: merging $(REV2_LAYOUT)/$(DESIGN_NAME).def"
-	@$(KLAYOUT) -zz -r flow/gds.py -rd def=$(REV2_LAYOUT)/$(DESIGN_NAME).def -rd gds=$@ -rd tech=$(LYT_FILE) \
-	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(GDS_FILES)" > $(REV2_LAYOUT)/gds.log 2>&1 \
-	  || { tail -20 $(REV2_LAYOUT)/gds.log; rm -f $@; exit 1; }
-	@grep -h "^gds: wrote" $(REV2_LAYOUT)/gds.log
+$(FLOW_DIR)/finish/$(DESIGN_NAME).gds: $(FLOW_DIR)/finish/gds.sha
+	@echo "gds: merging $(FLOW_DIR)/finish/$(DESIGN_NAME).def"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd def=$(FLOW_DIR)/finish/$(DESIGN_NAME).def -rd gds=$@ -rd tech=$(LYT_FILE) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(GDS_FILES)" > $(FLOW_DIR)/finish/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/finish/gds.log; rm -f $@; exit 1; }
+	@grep -h "^gds: wrote" $(FLOW_DIR)/finish/gds.log
 
 # Picture of the routed layout
 $(REV2_PICTURE): $(call stage_db,finish) flow/routed_picture.tcl
-	@PICTURE_DEF=$(REV2_LAYOUT)/$(DESIGN_NAME).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit -no_splash flow/routed_picture.tcl > $(REV2_LAYOUT)/picture.log 2>&1 \
-	  || { tail -20 $(REV2_LAYOUT)/picture.log; exit 1; }
+	@PICTURE_DEF=$(FLOW_DIR)/finish/$(DESIGN_NAME).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash flow/routed_picture.tcl > $(FLOW_DIR)/finish/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/finish/picture.log; exit 1; }
 	@echo "picture: $@"
 
 # The final layout's parasitics as OpenROAD extracts them, which the rounds read, for the noise check
-$(REV2_LAYOUT)/openroad/$(DESIGN_NAME)_slow.spef: $(call stage_db,finish) flow/eco3_extract.tcl
-	@EXTRACT_DEF=$(REV2_LAYOUT)/$(DESIGN_NAME).def EXTRACT_DIR=$(REV2_LAYOUT)/openroad \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/eco3_extract.tcl > $(REV2_LAYOUT)/extract.log 2>&1 \
-	  || { tail -20 $(REV2_LAYOUT)/extract.log; exit 1; }
-	@grep -h "^eco3_extract:" $(REV2_LAYOUT)/extract.log
+$(FLOW_DIR)/finish/openroad/$(DESIGN_NAME)_slow.spef: $(call stage_db,finish) flow/eco3_extract.tcl
+	@EXTRACT_DEF=$(FLOW_DIR)/finish/$(DESIGN_NAME).def EXTRACT_DIR=$(FLOW_DIR)/finish/openroad \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/eco3_extract.tcl > $(FLOW_DIR)/finish/extract.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/finish/extract.log; exit 1; }
+	@grep -h "^eco3_extract:" $(FLOW_DIR)/finish/extract.log
 
 .PHONY: rev2-layout
-rev2-layout: $(call stage_db,finish) $(REV2_LAYOUT)/$(DESIGN_NAME).gds $(REV2_PICTURE) $(PLACED_PICTURE) \
-  $(REV2_LAYOUT)/openroad/$(DESIGN_NAME)_slow.spef
+rev2-layout: $(call stage_db,finish) $(FLOW_DIR)/finish/$(DESIGN_NAME).gds $(REV2_PICTURE) $(PLACED_PICTURE) \
+  $(FLOW_DIR)/finish/openroad/$(DESIGN_NAME)_slow.spef
 
 endif
