@@ -441,6 +441,26 @@ the runs that decided something follow the table.
      - n/a
      - n/a
      - n/a
+   * - rev2-1
+     - c88d31d (file list of fec5bb6)
+     - revision 2 on release 1.1's RTL to GDS on release 1.0's floorplan, with the noise cures in six rounds and decap on every free site (the flow's extraction; the sign-off's gave +0.373 and +0.040)
+     - +0.343
+     - 0.000
+     - +0.113
+     - 0
+     - 0
+     - 30,975 (21,121 synthesized)
+     - 54.91% (53.05% at the floorplan)
+   * - rev2-2
+     - ee4e2c4 (file list of b8415ff)
+     - revision 2 with the memory test to GDS, the noise cures in four rounds (the flow's extraction; the sign-off's gave +0.297 and +0.073)
+     - +0.360
+     - 0.000
+     - +0.102
+     - 0
+     - 0
+     - 32,006 (22,160 synthesized)
+     - 55.21% (53.28% at the floorplan)
 
 Records
 -------
@@ -485,3 +505,5 @@ Records
    release-8
    power-basis-1
    rev2-bench-1
+   rev2-1
+   rev2-2
