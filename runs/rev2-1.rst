@@ -167,6 +167,15 @@ later. The own checks on those parasitics gave:
    noise: PASS: no net ahead of a set or reset pin is named in build/rev2/flow/finish/wellfleet_fec.def
    clock_tree: func slow clk: insertion delay 2.464 ns (at most 3.00), skew 0.520 ns (at most 0.60), late arrivals
 
+The sign-off's routing, antenna and placement checks (``--only routing,antenna,placement``, 48
+minutes, 4.3 GB) passed:
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed, 32 s
+   PASS  antenna      1 of 1 items passed, 54 s
+   PASS  routing      6 of 6 items passed, 2849 s
+
 Not run
 -------
 
