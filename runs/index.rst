@@ -442,7 +442,7 @@ the runs that decided something follow the table.
      - n/a
      - n/a
    * - rev2-1
-     - c88d31d (file list of fec5bb6)
+     - 1b61349 (file list of fec5bb6)
      - revision 2 on release 1.1's RTL to GDS on release 1.0's floorplan, with the noise cures in six rounds and decap on every free site (the flow's extraction; the sign-off's gave +0.373 and +0.040)
      - +0.343
      - 0.000
@@ -452,7 +452,7 @@ the runs that decided something follow the table.
      - 30,975 (21,121 synthesized)
      - 54.91% (53.05% at the floorplan)
    * - rev2-2
-     - ee4e2c4 (file list of b8415ff)
+     - bf3b2fc (file list of b8415ff)
      - revision 2 with the memory test to GDS, the noise cures in four rounds (the flow's extraction; the sign-off's gave +0.297 and +0.073)
      - +0.360
      - 0.000
