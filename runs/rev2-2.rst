@@ -105,7 +105,17 @@ On the sign-off's parasitics (``--only slack,electrical``, 2.2 minutes, 1.4 GB):
    clock_tree: func slow clk: macro clock pins 2.390 ns against the register leaves' mean 2.615 ns (0.226 ns early)
 
 The worst setup path is the read from ``u_line_ram2`` (bit 7) to the capture register, and the worst
-hold path runs from a line pointer to the scan input of ``u_time_deint.access_last``.
+hold path runs from a line pointer to the scan input of ``u_time_deint.access_last``. The sign-off's
+routing, antenna and placement checks (48 minutes, 4.6 GB) passed:
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed, 37 s
+   PASS  antenna      1 of 1 items passed, 59 s
+   PASS  routing      6 of 6 items passed, 2856 s
+
+Most of the global router's use over the adjusted capacity, the reserve for pin access, lies in the
+spine (683 of 1,205 gcells) and the channel (474), with no overflow.
 
 The macros' lead
 ----------------
