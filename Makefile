@@ -332,5 +332,4 @@ include eco4.mk
 include power_basis.mk
 include rev2.mk
 
-# Revision 2's bench, which ECO 1's copy of the project does not take along
--include rev2_bench.mk
+include rev2_bench.mk
