@@ -119,7 +119,7 @@ $(FLOW_DIR)/final/$(DESIGN_NAME).gds: $(FLOW_DIR)/final/gds.sha
 # Each set of views is one layout with its sign-off run, in a folder of its own under VIEWS_DIR.
 SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)
 VIEWS_DIR ?= build/views
-VIEW_SETS ?= eco3 compact_eco3 eco4 compact_eco4
+VIEW_SETS ?= eco3 compact_eco3 eco4 compact_eco4 rev2
 
 # Each set names its layout's flow folder and stage and its sign-off run, and handoff.mk names its sign-off
 # configuration. A set is built once its name is in VIEW_SETS.
@@ -148,6 +148,11 @@ VIEW_SIGNOFF_DIR_eco4 = build/signoff/$(DESIGN_NAME)-eco4
 VIEW_FLOW_compact_eco4 = build/compact/flow
 VIEW_STAGE_compact_eco4 = eco4_final
 VIEW_SIGNOFF_DIR_compact_eco4 = build/signoff/$(DESIGN_NAME)-compact-eco4
+
+# Release 2.0, revision 2 of the main block, from its own flow folder
+VIEW_FLOW_rev2 = build/rev2/flow
+VIEW_STAGE_rev2 = finish
+VIEW_SIGNOFF_DIR_rev2 = build/signoff/$(DESIGN_NAME)-rev2
 
 VIEW_CORNERS = slow typ fast
 VIEW_CORNER_slow = slow_1p08V_125C

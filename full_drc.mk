@@ -1,11 +1,16 @@
 # Full DRC on the tape-out GDS
 
-FULL_DRC_SETS = eco4 compact-eco4
+FULL_DRC_SETS = rev2
 FULL_DRC_DIR ?= build/full_drc
 # With eight cores the extra rules run in six parts beside the main rules' parts. On ECO 4's main block
 # that took 59 minutes and 17.5 GB, against 93 minutes and 11.4 GB at two cores on ECO 3's.
 FULL_DRC_CORES ?= 8
-RELEASE_GDS_SUMS ?= signoff/release-1.4.sha256
+
+# Release 2.0's main block, revision 2. ECO 4's layouts ran the full DRC in release 1.6, and their GDS
+# files are now compared with that release's sums.
+FULL_DRC_CONFIG_rev2 = signoff/$(DESIGN_NAME)_rev2_full_drc.toml
+FULL_DRC_GDS_rev2 = $(REV2_LAYOUT)/$(DESIGN_NAME).gds
+FULL_DRC_RUN_rev2 ?= $(FULL_DRC_DIR)/rev2/run
 
 FULL_DRC_CONFIG_eco4 = signoff/$(DESIGN_NAME)_eco4_full_drc.toml
 FULL_DRC_GDS_eco4 = build/flow/eco4_final/$(DESIGN_NAME).gds
@@ -15,23 +20,27 @@ FULL_DRC_CONFIG_compact-eco4 = signoff/$(DESIGN_NAME)_compact_eco4_full_drc.toml
 FULL_DRC_GDS_compact-eco4 = build/compact/flow/eco4_final/$(DESIGN_NAME).gds
 FULL_DRC_RUN_compact-eco4 ?= $(FULL_DRC_DIR)/compact-eco4/run
 
-# The GDS sums of each layout: ECO 4's tie the full DRC, the sign-off and the hand-off together, and ECO 3's
-# tie its sign-off to release 1.4's recorded sums
-GDS_SUMS_SETS = eco3 compact-eco3 eco4 compact-eco4
+# The GDS sums of each layout: revision 2's tie the full DRC, the sign-off and the hand-off together, ECO 4's tie
+# the sign-off and the derivative's hand-off to release 1.6's recorded sums, and ECO 3's tie its sign-off to
+# release 1.4's
+GDS_SUMS_SETS = eco3 compact-eco3 eco4 compact-eco4 rev2
 GDS_SUMS_GDS_eco3 = build/flow/eco3_final/$(DESIGN_NAME).gds
 GDS_SUMS_SIGNOFF_eco3 ?= $(ECO3_SIGNOFF_DIR)
-GDS_SUMS_RELEASE_eco3 = $(RELEASE_GDS_SUMS)
+GDS_SUMS_RELEASE_eco3 = signoff/release-1.4.sha256
 GDS_SUMS_GDS_compact-eco3 = build/compact/flow/eco3_final/$(DESIGN_NAME).gds
 GDS_SUMS_SIGNOFF_compact-eco3 ?= $(COMPACT_ECO3_SIGNOFF_DIR)
-GDS_SUMS_RELEASE_compact-eco3 = $(RELEASE_GDS_SUMS)
+GDS_SUMS_RELEASE_compact-eco3 = signoff/release-1.4.sha256
 GDS_SUMS_GDS_eco4 = $(FULL_DRC_GDS_eco4)
-GDS_SUMS_FULL_eco4 = $(FULL_DRC_RUN_eco4)
 GDS_SUMS_SIGNOFF_eco4 ?= $(ECO4_SIGNOFF_DIR)
-GDS_SUMS_HANDOFF_eco4 ?= $(call handoff_dir,eco4)
+GDS_SUMS_RELEASE_eco4 = signoff/release-1.6.sha256
 GDS_SUMS_GDS_compact-eco4 = $(FULL_DRC_GDS_compact-eco4)
-GDS_SUMS_FULL_compact-eco4 = $(FULL_DRC_RUN_compact-eco4)
 GDS_SUMS_SIGNOFF_compact-eco4 ?= $(COMPACT_ECO4_SIGNOFF_DIR)
 GDS_SUMS_HANDOFF_compact-eco4 ?= $(call handoff_dir,compact_eco4)
+GDS_SUMS_RELEASE_compact-eco4 = signoff/release-1.6.sha256
+GDS_SUMS_GDS_rev2 = $(FULL_DRC_GDS_rev2)
+GDS_SUMS_FULL_rev2 = $(FULL_DRC_RUN_rev2)
+GDS_SUMS_SIGNOFF_rev2 ?= $(REV2_SIGNOFF_DIR)
+GDS_SUMS_HANDOFF_rev2 ?= $(call handoff_dir,rev2)
 
 # A dry run runs the lines that call make, so it writes no verdict over a real run's
 ifneq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
@@ -130,9 +139,9 @@ sys.exit(0 if same else 1)
 endef
 export GDS_COMPARE
 
-# Tie the GDS files together: for ECO 4, the file that the full DRC read, the file that the sign-off read, the
-# hand-off set's file and the checked copy that each DRC deck read; for ECO 3, the sign-off's file and
-# release 1.4's recorded sum
+# Tie the GDS files together: for revision 2, the file that the full DRC read, the file that the sign-off read,
+# the hand-off set's file and the checked copy that each DRC deck read; for ECO 3 and ECO 4, the sign-off's
+# file, the derivative's hand-off file and the recorded sum of the release that first signed the layout off
 gds-sums:
 	@status=0; \
 	for set in $(GDS_SUMS_SETS); do \
@@ -161,7 +170,7 @@ $(addprefix gds-sums-,$(GDS_SUMS_SETS)): gds-sums-%:
 	fi; \
 	if [ -n "$$release" ]; then \
 	  reference=$$(test -f $$release && awk -v path=$$gds '$$2 == path { print $$1 }' $$release); \
-	  echo "gds-sums-$*:   release 1.4              $$reference  ($$release)"; \
+	  echo "gds-sums-$*:   recorded release         $$reference  ($$release)"; \
 	else \
 	  reference=$$(input_sum $$full/report.json); \
 	fi; \

@@ -2,13 +2,14 @@
 
 # Each set of views goes out with its power reports and read-back, in a folder of its own under HANDOFF_DIR
 HANDOFF_DIR ?= build/handoff
-HANDOFF_SETS ?= eco4 compact_eco4
+HANDOFF_SETS ?= rev2 compact_eco4
 HANDOFF_CONFIG_eco2 = signoff/$(DESIGN_NAME)_eco2.toml
 HANDOFF_CONFIG_compact = signoff/$(DESIGN_NAME)_compact.toml
 HANDOFF_CONFIG_eco3 = signoff/$(DESIGN_NAME)_eco3.toml
 HANDOFF_CONFIG_compact_eco3 = signoff/$(DESIGN_NAME)_compact_eco3.toml
 HANDOFF_CONFIG_eco4 = signoff/$(DESIGN_NAME)_eco4.toml
 HANDOFF_CONFIG_compact_eco4 = signoff/$(DESIGN_NAME)_compact_eco4.toml
+HANDOFF_CONFIG_rev2 = signoff/$(DESIGN_NAME)_rev2.toml
 handoff_dir = $(HANDOFF_DIR)/$(DESIGN_NAME)-$(1)
 
 # Port timing of the views may differ from the run's by 5 ps. In either mode, outputs agree within 3.7 ps at
@@ -19,7 +20,7 @@ HANDOFF_TOLERANCE ?= 0.005
 # Port drivers are timed with the platform's cell views, which sign-off reads. {corner} stands for the run's corner.
 HANDOFF_DRIVER_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_{corner}.lib
 
-# The tape-out's sets, ECO 4, then the GDS sums of ECO 4 and ECO 3
+# The tape-out's sets, revision 2 and the derivative's ECO 4, then the GDS sums
 .PHONY: handoff
 handoff: $(addprefix handoff-,$(HANDOFF_SETS))
 	@$(MAKE) --no-print-directory gds-sums
