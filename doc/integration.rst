@@ -195,6 +195,50 @@ Two weaknesses of test have no check in the project and stay open:
   the shift workload, so their contents are lost and their outputs are not held for capture. Patterns
   must not rely on memory contents or treat the macros' outputs as known.
 
+Release 2.0
+-----------
+
+Release 2.0 replaces the main block with revision 2, ``wellfleet_fec-rev2``, a new netlist on release 1.0's
+outline, pins, macro placement and grid, with the taps in the same places. It drops into the chip where
+release 1.6's main block sits: the LEF's outline, pins and obstructions are the same, so only the views
+change. The derivative stays at release 1.6's ``wellfleet_fec-compact-eco4``. The hand-off sets are
+``build/handoff/wellfleet_fec-rev2/`` and ``build/handoff/wellfleet_fec-compact_eco4/``.
+
+What changes for the chip:
+
+- The data path's function is that of release 1.6 (ECO 1's carrier table). The register map gains
+  TEST_CONTROL, TEST_STATUS and TEST_ADDRESS at 0x08 to 0x0A, which read 0 on release 1.6, so software
+  that wrote those addresses must stop doing so.
+- A memory test of the 14 SRAMs is started and read through the register port (:doc:`interface`,
+  Memory test). While it runs, ``cell_ready`` and ``pkt_valid`` are low. Afterwards the data path starts
+  as after ``rst_n``, with the configuration and counters kept.
+- In scan test the SRAMs are held idle by ``test_mode``, so a scan pattern never accesses a macro and the
+  macros' outputs hold their last value through shift and capture.
+- The clock entry buffer, the input buffers, the reset tree, the crosstalk cures and the decap are part
+  of the layout, as on the release 1.6 tape-out.
+
+For the tester, the memory test replaces the functional patterns that release 1.6 needed to reach the
+SRAMs. Write TEST_CONTROL with START set, wait, and read TEST_STATUS until DONE is set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Cycles of ``clk``
+     - At 87.5 MHz
+   * - All 14 macros
+     - 435,258
+     - 4.97 ms
+   * - One 2048x64
+     - 40,966
+     - 468 us
+   * - The 256x64 alone
+     - 5,126
+     - 58.6 us
+
+A failing test reports the first failing macro and word. The test accesses one macro a cycle, so its
+power stays below the sustained workload's peak (:doc:`power_grid`, Memory test).
+
 Views
 -----
 
