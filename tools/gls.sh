@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-test_name=${1:?test: traffic or scan}
+test_name=${1:?test: traffic, scan or memory}
 corner=${2:?corner: slow, typ or fast}
 mode=${3:-checked}
 netlist=${GLS_NETLIST:?netlist}
@@ -41,12 +41,16 @@ esac
 rm -rf "$out"
 mkdir -p "$out"
 
-# List sources: the kit's SRAM models with their timing checks, the cell models, the netlist and the bench
+# List sources: the kit's SRAM models with their timing checks, the cell models, the netlist and the bench.
+# GLS_SRAM_CORE takes another copy of the SRAM core, and GLS_EXTRA_FILES go ahead of it.
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell
 list=$out/files.f
 {
-  echo "$sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  for file in ${GLS_EXTRA_FILES:-}; do
+    echo "$file"
+  done
+  echo "${GLS_SRAM_CORE:-$sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v}"
   for macro in $(jq -r '.macros[]' design.json); do
     echo "$sram/verilog/$macro.v"
   done
@@ -65,7 +69,7 @@ plusargs+=("${limits[@]}")
 if [ "$test_name" = traffic ]; then
   [ -f "$cases/gls.cfg" ] || fail "no case in '$cases'"
   plusargs+=("+cases=$cases")
-else
+elif [ "$test_name" = scan ]; then
   libraries=(--liberty "$cells/lib/sg13g2_stdcell_typ_1p20V_25C.lib")
   for macro in $(jq -r '.macros[]' design.json); do
     libraries+=(--liberty "$sram/lib/${macro}_typ_1p20V_25C.lib")
@@ -96,10 +100,10 @@ cat > "$canary" <<'EOF'
 )
 EOF
 
-# Leave out the scan data pins' checks in the functional run. scan_en holds every flip-flop on its D pin there,
+# Leave out the scan data pins' checks in the functional runs. scan_en holds every flip-flop on its D pin there,
 # as the functional constraints' case analysis does, but the kit's models check SCD whatever scan_en is, and
 # the first cfg_clk flip-flop of a chain takes its SCD from the lockup latch, which follows clk.
-if [ "$test_name" = traffic ]; then
+if [ "$test_name" != scan ]; then
   awk '$1 ~ /^\((SETUP|HOLD)$/ && $2 ~ /^\((posedge|negedge)$/ && $3 ~ /^SCD\)$/ { left++; next } { print }
        END { print "'"$label"': " left + 0 " scan data checks left out of the SDF" > "/dev/stderr" }' \
     "$sdf" > "$out/functional.sdf"
@@ -110,6 +114,9 @@ fi
 # are reported, not turned into unknowns, and judged below. GLS_STOP_AFTER ends a run behind that many
 # reported violations, and GLS_END_AT at that time in ps.
 options=(-sdf_mtm "$delays" -neg_tchk -tchk_report "$out/violations.tsv" -initreg "random:$seed")
+if [ "$test_name" = memory ]; then
+  options+=(-D GLS_MEMORY_TEST)
+fi
 if [ -n "${GLS_STOP_AFTER:-}" ]; then
   options+=(-tchk_report_limit "$GLS_STOP_AFTER")
 fi
@@ -128,6 +135,8 @@ case $mode in
   *) fail "unknown mode $mode" ;;
 esac
 options+=(-sdf "$delays:gls_tb=$canary")
+read -r -a extra <<< "${GLS_EXTRA_ARGS:-}"
+options+=("${extra[@]}")
 log=$out/sim.log
 echo "$label: $netlist with $sdf ($delays delays), log in $log"
 start=$(date +%s)
