@@ -338,3 +338,4 @@ include power_basis.mk
 include rev2.mk
 
 include rev2_bench.mk
+include rev2_gls.mk

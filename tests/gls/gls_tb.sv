@@ -871,6 +871,8 @@ module gls_tb;
     $display("gls: %0d of %0d chains pass, %0d output budget checks", chains - failed_chains, chains, held_checks);
   endtask
 
+`include "memory_test.svh"
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "traffic";
     if (!$value$plusargs("corner=%s", corner)) corner = "";
@@ -904,6 +906,7 @@ module gls_tb;
     case (test_name)
       "traffic": run_traffic();
       "scan": run_scan();
+      "memory": run_memory();
       default: give_up({"unknown test ", test_name});
     endcase
 
