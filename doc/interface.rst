@@ -508,33 +508,34 @@ release. Allow these delays from the fall of the reset pin to the fall of the ou
      - Fast (ns)
    * - ``rst_n``
      - ``cell_ready``
-     - 7.9
-     - 4.8
-     - 3.1
+     - 9.1
+     - 5.5
+     - 3.5
    * - ``rst_n``
      - ``pkt_valid``
-     - 4.7
-     - 3.0
-     - 2.0
+     - 6.5
+     - 4.1
+     - 2.7
    * - ``rst_n``
      - ``cfg_ack``
-     - 2.4
-     - 1.5
-     - 1.0
+     - 2.6
+     - 1.6
+     - 1.1
    * - ``cfg_rst_n``
      - ``cfg_ack``
-     - 2.2
-     - 1.4
+     - 2.5
+     - 1.5
      - 1.0
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each bound is the
-larger of the two products' measured delays below plus a margin of 10%, rounded up to 0.1 ns. The margin
+largest of the measured delays below plus a margin of 10%, rounded up to 0.1 ns. The margin
 keeps a layout change that moves a delay by a few percent from changing this table. The timed gate-level
 testbench reads the bounds from this table and checks every output against them at each corner.
 
 The delays were measured on the release 1.4 layouts (ECO 3 on the main block and on the compact
-derivative). Each is the latest such fall that static timing finds through the flip-flops' clear arcs,
-with the sign-off parasitics of that corner and 5% on-chip variation:
+derivative) and on revision 2 of the main block, whose delays set every bound. Each is the latest such fall
+that static timing finds through the flip-flops' clear arcs, with the sign-off parasitics of that corner and
+5% on-chip variation:
 
 .. list-table:: Measured delays (ns)
    :header-rows: 1
@@ -559,6 +560,12 @@ with the sign-off parasitics of that corner and 5% on-chip variation:
      - 4.354
      - 2.792
    * - ``rst_n``
+     - ``cell_ready``
+     - Revision 2
+     - 8.258
+     - 4.966
+     - 3.146
+   * - ``rst_n``
      - ``pkt_valid``
      - Main block
      - 3.773
@@ -571,6 +578,12 @@ with the sign-off parasitics of that corner and 5% on-chip variation:
      - 2.707
      - 1.810
    * - ``rst_n``
+     - ``pkt_valid``
+     - Revision 2
+     - 5.888
+     - 3.661
+     - 2.396
+   * - ``rst_n``
      - ``cfg_ack``
      - Main block
      - 2.005
@@ -582,6 +595,12 @@ with the sign-off parasitics of that corner and 5% on-chip variation:
      - 2.098
      - 1.306
      - 0.855
+   * - ``rst_n``
+     - ``cfg_ack``
+     - Revision 2
+     - 2.295
+     - 1.412
+     - 0.918
    * - ``cfg_rst_n``
      - ``cfg_ack``
      - Main block
@@ -594,6 +613,12 @@ with the sign-off parasitics of that corner and 5% on-chip variation:
      - 1.999
      - 1.251
      - 0.821
+   * - ``cfg_rst_n``
+     - ``cfg_ack``
+     - Revision 2
+     - 2.214
+     - 1.358
+     - 0.882
 
 The
 ``pkt_data``, ``pkt_sync``, ``pkt_error`` and ``cfg_rdata`` outputs carry no meaning until their valid or
