@@ -537,3 +537,17 @@ victim's address although the test goes on through macros 10 to 13.
 and memory words, then a case at I = 1, 2 and 4 to its last packet. No control output may be unknown after the
 reset, and the macro pin rules check that no ``A_MEN``, ``A_BIST_MEN`` or ``A_BIST_EN`` is. Unlike release 1.x's
 check, it does not watch the time deinterleaver's output inside the block.
+
+Revision 2's routed netlist runs in the timed simulation as well. ``make rev2-own-gls`` runs release 1.x's traffic
+and scan runs at the three corners, the hold and setup-window faults and the runs without checks on it, and
+``make rev2-own-gls_memory`` runs the bench's ``memory`` run at the slow and fast corners. That run releases both
+resets, starts a test of macro 11 alone and polls TEST_STATUS until DONE. It passes with FAIL clear, TEST_ADDRESS
+0 and BUSY high for exactly 5,126 cycles, with ``cell_ready`` low in each. The register port gives a read's cycle
+only within the request synchronizer's uncertainty, so the run counts BUSY on the controller's phase register.
+The kit's Liberty has no arc from ``A_BIST_CLK`` to ``A_DOUT``, and the layout puts ``A_CLK`` on the macros' own
+clock branch and ``A_BIST_CLK`` on the registers' tree. The simulator times a read from whichever pin rose last,
+which is ``A_BIST_CLK`` at the slow corner, so a read there took the model's default of 1 ns. Revision 2's runs
+therefore read the views' SDF with each macro's ``A_CLK`` arcs copied to ``A_BIST_CLK``
+(``tests/gls/bist_clock_arcs.py``). A stuck bit in the 256x64 must fail the memory run with that macro and the
+bit's address, and the 256x64's read arcs raised into its capture register's setup window must fail it on
+setup violations there alone (run record rev2-gls-1).

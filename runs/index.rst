@@ -461,6 +461,16 @@ the runs that decided something follow the table.
      - 0
      - 32,006 (22,160 synthesized)
      - 55.21% (53.28% at the floorplan)
+   * - rev2-gls-1
+     - 582d6e4, 18a3f4d
+     - the timed simulation on revision 2's routed netlist: release 1.x's cases at three corners, the memory test of the 256x64 at the slow and fast corners with the SRAMs' read arcs copied to ``A_BIST_CLK``, its stuck-bit and late-read faults, and the reset bounds
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -507,3 +517,4 @@ Records
    rev2-bench-1
    rev2-1
    rev2-2
+   rev2-gls-1
