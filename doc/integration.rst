@@ -216,6 +216,13 @@ What changes for the chip:
   macros' outputs hold their last value through shift and capture.
 - The clock entry buffer, the input buffers, the reset tree, the crosstalk cures and the decap are part
   of the layout, as on the release 1.6 tape-out.
+- Each reset's outputs fall later than on release 1.6, ``pkt_valid`` up to 5.9 ns after ``rst_n`` at the
+  slow corner. Allow the bounds that :doc:`interface` now gives (Resets, Assertion to the outputs).
+- The SDF files have no delay from ``A_BIST_CLK`` to ``A_DOUT``, since the kit's Liberty has none. A simulator
+  times a change of ``A_DOUT`` from the clock pin that rose last, which is ``A_BIST_CLK`` at the slow corner,
+  so every read there, functional or of a memory test, takes the model's default of 1 ns. Copy each macro's
+  ``A_CLK`` to ``A_DOUT`` delays to ``A_BIST_CLK`` in your copy of the SDF before a timed simulation, as
+  ``tests/gls/bist_clock_arcs.py`` does.
 
 For the tester, the memory test replaces the functional patterns that release 1.6 needed to reach the
 SRAMs. Write TEST_CONTROL with START set, wait, and read TEST_STATUS until DONE is set:
