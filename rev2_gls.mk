@@ -2,8 +2,8 @@
 
 # Revision 2's routed netlist, with the SDF of its views in which each SRAM's read arcs from A_CLK are copied to
 # A_BIST_CLK. The kit's Liberty times A_DOUT from A_CLK alone, and the simulator times a change of A_DOUT from the
-# clock pin that rose last. On revision 2's layout that is A_BIST_CLK at the slow corner, where without the copies
-# every read took the model's default delay of 1 ns.
+# clock pin that rose last. On revision 2's layout that is A_BIST_CLK on 13 of the 14 macros at the slow corner,
+# where without the copies their reads took the model's default delay of 1 ns.
 REV2_GLS_DIR = build/rev2_gls
 REV2_GLS_SDF_DIR = $(REV2_GLS_DIR)/sdf
 REV2_GLS_VIEWS = $(call view_dir,rev2)
