@@ -219,8 +219,9 @@ What changes for the chip:
 - Each reset's outputs fall later than on release 1.6, ``pkt_valid`` up to 5.9 ns after ``rst_n`` at the
   slow corner. Allow the bounds that :doc:`interface` now gives (Resets, Assertion to the outputs).
 - The SDF files have no delay from ``A_BIST_CLK`` to ``A_DOUT``, since the kit's Liberty has none. A simulator
-  times a change of ``A_DOUT`` from the clock pin that rose last, which is ``A_BIST_CLK`` at the slow corner,
-  so every read there, functional or of a memory test, takes the model's default of 1 ns. Copy each macro's
+  times a change of ``A_DOUT`` from the clock pin that rose last, which is ``A_BIST_CLK`` on 13 of the 14
+  macros at the slow corner, so their reads there, functional or of a memory test, take the model's default
+  of 1 ns. Copy each macro's
   ``A_CLK`` to ``A_DOUT`` delays to ``A_BIST_CLK`` in your copy of the SDF before a timed simulation, as
   ``tests/gls/bist_clock_arcs.py`` does.
 

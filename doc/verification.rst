@@ -546,7 +546,8 @@ resets, starts a test of macro 11 alone and polls TEST_STATUS until DONE. It pas
 only within the request synchronizer's uncertainty, so the run counts BUSY on the controller's phase register.
 The kit's Liberty has no arc from ``A_BIST_CLK`` to ``A_DOUT``, and the layout puts ``A_CLK`` on the macros' own
 clock branch and ``A_BIST_CLK`` on the registers' tree. The simulator times a read from whichever pin rose last,
-which is ``A_BIST_CLK`` at the slow corner, so a read there took the model's default of 1 ns. Revision 2's runs
+which is ``A_BIST_CLK`` on 13 of the 14 macros at the slow corner, so their reads there took the model's default
+of 1 ns. Revision 2's runs
 therefore read the views' SDF with each macro's ``A_CLK`` arcs copied to ``A_BIST_CLK``
 (``tests/gls/bist_clock_arcs.py``). A stuck bit in the 256x64 must fail the memory run with that macro and the
 bit's address, and the 256x64's read arcs raised into its capture register's setup window must fail it on

@@ -51,9 +51,15 @@ reaches. Revision 2's runs read these files. The check that every SDF entry is a
      - no such arcs
      - fails, 20 setup violations at ``u_viterbi.test_word``
 
-The timing run times a read through the test port from ``A_CLK``, 0.154 ns before ``A_BIST_CLK`` rises at the
-slow corner. In the simulation's delays the latest bit (61) still has 5.549 ns of setup slack from ``A_BIST_CLK``
-at the slow corner and 9.282 ns at the fast corner.
+The timing run times a read through the test port from ``A_CLK``, 0.154 ns before ``A_BIST_CLK`` rises on the
+256x64 at the slow corner. In the simulation's delays the latest bit (61) still has 5.549 ns of setup slack from
+``A_BIST_CLK`` at the slow corner and 9.282 ns at the fast corner.
+
+The other macros are alike. At the slow corner ``A_BIST_CLK`` rises after ``A_CLK`` on 13 of the 14, by 0.094 ns
+(512x16) to 0.324 ns (line RAM 6), and 0.039 ns before it on the 512x32. A timer on the slow SDF's delays, with
+no derate or uncertainty, gives each macro's worst read path from ``A_CLK`` less that shift. The least is
+1.177 ns, line RAM 2 into ``u_time_deint.u_read_select.captured_data[7]``, and every line RAM lies between 1.177
+and 1.857 ns.
 
 Results
 -------
@@ -166,5 +172,7 @@ Not checked
 The memory test of the other 13 macros at gate level, and the memory run at the typical corner. The copied arcs
 take the delays that the Liberty gives for ``A_CLK``'s slew, not ``A_BIST_CLK``'s. The parasitics come from a
 partial sign-off run on the same DEF, not from revision 2's whole sign-off run. The simulator times each read
-from the later of the two clock pins, so a read at the slow corner is timed 0.154 ns late and one at the fast
-corner 0.012 ns late.
+from the later of the two clock pins, so a read of the 256x64 at the slow corner is timed 0.154 ns late and one
+at the fast corner 0.012 ns late. The sign-off's setup slack of the read paths, with its derate and uncertainty,
+was not taken again less the shift of ``A_BIST_CLK``, so for reads through the test port the timing run alone is
+up to 0.324 ns optimistic at the slow corner.
