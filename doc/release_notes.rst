@@ -127,3 +127,225 @@ free site gave no marker in the router's checker or the DRC deck. The full DRC, 
 reports now come from ECO 4, which runs every own check of ECO 3, and the GDS sums tie ECO 4's files
 together and ECO 3's to release 1.4's sums (``runs/decap-capacitance-1.rst``, ``runs/eco4-1.rst``,
 ``runs/release-8.rst``).
+
+Figures of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure is from release-8's runs on ``wellfleet_fec-eco4`` (the main block) and
+``wellfleet_fec-compact-eco4`` (the compact derivative), the sign-off command's unless the last column
+names another source. ECO 4 changes no wire, so the timing figures are ECO 3's. The power-basis rows
+come from ``runs/power-basis-1.rst``, which also corrects the sign-off's EM figure of ECO 4's main block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Main block
+     - Compact derivative
+     - Source
+   * - Setup, 11.43 ns, slow corner, 5% OCV, 0.35 ns uncertainty
+     - slack >= 0
+     - +0.434 ns
+     - +0.522 ns
+     - sign-off
+   * - Hold, slow and fast corners, both modes, 50 ps uncertainty
+     - slack >= 0
+     - +0.111 ns
+     - +0.101 ns
+     - sign-off
+   * - Register port clock, 20 MHz, asynchronous to the main clock
+     - slack >= 0
+     - met, crossings clean
+     - met, crossings clean
+     - sign-off
+   * - Scan shift mode at 25 MHz
+     - slack >= 0
+     - setup +17.322 ns, hold +0.111 ns
+     - setup +17.063 ns, hold +0.101 ns
+     - sign-off
+   * - Clock gating throughout
+     - gated register banks
+     - 111 clock gates on the main clock
+     - 111 clock gates on the main clock
+     - own check
+   * - Clock insertion delay, every corner and sink
+     - <= 3.0 ns
+     - 2.240 ns (slow)
+     - 2.575 ns (slow)
+     - own check
+   * - Clock skew, every corner, macro pins included
+     - <= 0.6 ns
+     - 0.522 ns (slow)
+     - 0.505 ns (slow)
+     - own check
+   * - Reset tree: fanout, release after the synchronizer's edge (depth reported)
+     - <= 8, <= 3.0 ns
+     - 8, 2.959 ns (slow), 14 deep
+     - 8, 2.144 ns (slow), 7 deep
+     - own check
+   * - Recovery and removal, functional mode, slow and fast
+     - slack >= 0
+     - +7.710 ns, +0.272 ns
+     - +8.623 ns, +0.271 ns
+     - sign-off run, ``make reset-timing``
+   * - Nets ahead of set or reset pins that the router's noise estimate names
+     - 0
+     - 0
+     - 0
+     - own check
+   * - Timed gate-level simulation, slow, typical and fast, with its hold and setup-window faults
+     - pass
+     - pass
+     - pass
+     - own check
+   * - Port budgets: cells 4.6 ns, packets 5.7 ns, register port 22 ns
+     - met
+     - met
+     - met
+     - sign-off
+   * - Decode rate at N = 32
+     - <= 4 cycles a bit
+     - 4.0000
+     - 4.0000
+     - bench ``sustained``
+   * - Add-compare-select units
+     - 16 to 64
+     - 32
+     - 32
+     - bench ``sustained``
+   * - Cell count
+     - estimate 31,000, ceiling 62,000
+     - 21,107 synthesized
+     - 21,107 synthesized
+     - sign-off
+   * - Utilization at floorplan
+     - 53%; derivative 65%
+     - 53.00% (release 1.0 floorplan, kept)
+     - 65.00% (release 1.3 floorplan, kept)
+     - own check
+   * - Outline
+     - 1.4:1, <= 10,286,413 um2; derivative 1:1, <= 8,410,000 um2
+     - 3795.36 x 2710.26 um, 10,286,412 um2
+     - 2899.68 x 2899.68 um, 8,408,144 um2
+     - sign-off
+   * - Edges: cells west, packets east, register port south, clock southwest, taps north
+     - as given
+     - every pin on its edge, clock 20.2 um from the corner
+     - every pin on its edge, clock 20.2 um from the corner
+     - hand-off read-back
+   * - Layers: signals Metal1 to Metal5, grid on Metal5, TopMetal1 and TopMetal2
+     - as given
+     - no signal wire above Metal5
+     - no signal wire above Metal5
+     - sign-off
+   * - Static IR drop at peak (2% at 1.25 x peak)
+     - <= 1.6%
+     - 0.74% VDD, 0.79% VSS
+     - 0.83% VDD, 0.96% VSS
+     - sign-off
+   * - Static IR drop at 1.25 x peak
+     - <= 2%
+     - 0.93% VDD, 0.99% VSS
+     - 1.03% VDD, 1.20% VSS
+     - own check
+   * - Static IR drop at the peak with counted SRAM accesses, and at 1.25 x that peak
+     - <= 1.6%, <= 2%
+     - 0.82% VDD, 0.92% VSS; 1.02% VDD, 1.15% VSS
+     - 0.91% VDD, 1.09% VSS; 1.14% VDD, 1.36% VSS
+     - own check (power basis)
+   * - Supply EM, every strap and via, 125 C
+     - < 70% of DC limit
+     - 20.9% at the counted peak (53.5% in the sign-off's files, whose solve bridges the rails)
+     - 12.8% at the counted peak (16.0% in the sign-off's files)
+     - own check (power basis)
+   * - TopMetal2 spacing beside wide lines
+     - >= 5 um
+     - 5.000 um
+     - 5.000 um
+     - own check
+   * - Routing, DRC, LVS (decaps included)
+     - clean
+     - 0 violations, clean, clean
+     - 0 violations, clean, clean
+     - sign-off
+   * - The kit's extra DRC rules on the tape-out GDS, which the sign-off's DRC and LVS and the hand-off read
+     - 0 markers, one file
+     - 862 rules, 0 markers; one GDS for the full DRC, the sign-off and the hand-off
+     - 862 rules, 0 markers; one GDS for the full DRC, the sign-off and the hand-off
+     - full DRC, ``make gds-sums``
+   * - Scan, eight chains
+     - full scan
+     - 8 x 733 flops, shift passes
+     - 8 x 733 flops, shift passes
+     - own check
+   * - Coverage, lines and branches
+     - >= 90%
+     - 99.6%, 99.3%
+     - 99.6%, 99.3%
+     - sign-off
+   * - Mutants, all and control
+     - 26 of 30, 14 of 20
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - sign-off
+   * - Peak power, sustained workload (decap leakage included)
+     - measured
+     - 27.18 mW
+     - 27.35 mW
+     - sign-off
+   * - Peak power with each SRAM's counted reads and writes
+     - measured
+     - 30.60 mW
+     - 30.77 mW
+     - own check (power basis)
+   * - Power in scan shift at 25 MHz, worst of four patterns, typical corner
+     - measured; grid sized for 33.8 and 34.1 mW
+     - 27.22 mW
+     - 27.73 mW
+     - own check
+   * - Static IR drop and supply EM in scan shift
+     - <= 2% a rail, < 70% of DC limit
+     - 0.77% VDD, 0.85% VSS; 30.5%
+     - 0.70% VDD, 0.83% VSS; 13.4%
+     - own check
+   * - Scan shift with counted SRAM accesses: power, drop, EM
+     - <= 1.6% and 2% at 1.25 x, < 70%
+     - 36.67 mW; 0.97% VDD, 1.14% VSS; 15.6%
+     - 37.34 mW; 0.87% VDD, 1.06% VSS; 12.3%
+     - own check (power basis)
+   * - Decap cells and their capacitance, typical corner
+     - sized by tile
+     - 116,032, 4.01 nF
+     - 85,992, 2.94 nF
+     - ECO 4 layout
+   * - Decap shortfall against ten times each tile's switched capacitance
+     - design's own rule
+     - 3.96 nF in 123 tiles
+     - 5.16 nF in 158 tiles
+     - ECO 4 layout
+   * - Charge-sharing bound, worst tile of 1 pF or more: functional; shift outside the SRAMs (estimate)
+     - 9.1% where the target is met
+     - 8.2%; 19.2%
+     - 19.9%; 23.2%
+     - ECO 4 layout
+   * - Placed cells, utilization with them (decap and fill not counted)
+     - measured
+     - 30,817, 54.88%
+     - 30,939, 67.30%
+     - sign-off
+   * - Timing views against the sign-off run, outputs and optimistic inputs, both modes
+     - <= 5 ps
+     - 3.7 ps on outputs (slow) in both modes, 2.7 ps on inputs
+     - 4.1 ps on outputs (slow) in both modes, 3.4 ps on inputs
+     - hand-off read-back
+   * - ECO 4: ports, logic, pins, outline, placement, clock tree and every routing layer of ECO 3 kept
+     - unchanged
+     - all kept
+     - all kept
+     - sign-off
+   * - ECO 4: cells moved, cells added, nets routed again
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+     - sign-off
