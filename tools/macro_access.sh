@@ -6,6 +6,8 @@ cd "$(dirname "$0")/.."
 netlist=${ACCESS_NETLIST:?netlist}
 source_dir=${ACCESS_SOURCE:?source tree with the bench and its cases}
 reference=${ACCESS_REFERENCE:?workload log of the sign-off run}
+bench=${ACCESS_BENCH:-$source_dir/tb/wellfleet_fec_tb.sv}
+bench_include=${ACCESS_BENCH_INCLUDE:-$source_dir/tb}
 out=${ACCESS_DIR:?run folder}
 threads=${THREADS:-4}
 label="macro access"
@@ -15,7 +17,7 @@ fail() {
   exit 1
 }
 
-for file in "$netlist" "$reference" "$source_dir/tb/wellfleet_fec_tb.sv"; do
+for file in "$netlist" "$reference" "$bench"; do
   [ -f "$file" ] || fail "$file is missing"
 done
 rm -rf "$out"
@@ -40,8 +42,8 @@ list=$out/files.f
   echo "-v $cells/verilog/sg13g2_udp.v"
   echo "-v $cells/verilog/sg13g2_stdcell.v"
   echo "$netlist"
-  echo "-I $source_dir/tb"
-  echo "$source_dir/tb/wellfleet_fec_tb.sv"
+  echo "-I $bench_include"
+  echo "$bench"
   echo "tests/power/macro_access.sv"
   echo "tests/power/macro_access_bind.sv"
 } > "$list"
