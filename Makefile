@@ -339,3 +339,4 @@ include rev2.mk
 
 include rev2_bench.mk
 include rev2_gls.mk
+include rev2_power.mk

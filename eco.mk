@@ -6,7 +6,7 @@ ECO1_PATCH = eco/carrier_table.patch
 ECO1_DESIGN = $(ECO1_DIR)/design.json
 ECO1_TREE = rtl tb tests model constraints flow tools signoff design.json Makefile ci.mk signoff.mk handoff.mk formal.mk \
             shift_hold.mk eco.mk eco2.mk eco3.mk gls.mk compact.mk shift.mk shift_power.mk full_drc.mk \
-            decap.mk eco4.mk power_basis.mk rev2.mk rev2_bench.mk design_rev2.json
+            decap.mk eco4.mk power_basis.mk rev2.mk rev2_bench.mk rev2_power.mk design_rev2.json
 # The copy is made again when the sources, the vectors' generator or the unit benches' rules change. The
 # timed gate-level bench plays no part in it.
 ECO1_STAMPED = rtl tb tests model design.json Makefile ci.mk flow/config.mk tools/tools.mk
