@@ -48,7 +48,14 @@ list=$out/files.f
   echo "-v $cells/verilog/sg13g2_stdcell.v"
   echo "$netlist"
   echo "tests/shift/shift_tb.sv"
+  for file in ${SHIFT_SIM_FILES:-}; do
+    echo "$file"
+  done
 } > "$list"
+tops=(--top shift_tb)
+for top in ${SHIFT_SIM_TOPS:-}; do
+  tops+=(--top "$top")
+done
 
 # Start every flip-flop and latch at a random value, as at power-up, drawn from the run's seed. From unknown
 # starts, the partly loaded chains of the first pattern write words with unknown bits into the memories
@@ -73,7 +80,7 @@ log=$out/sim.log
 echo "$label: $patterns patterns, seed $seed, registers start $start_state, log in $log"
 start=$(date +%s)
 set +e
-poppy sim -f "$list" --top shift_tb --timescale 1ns/1ps -nospecify --threads "$threads" --build-threads "$threads" \
+poppy sim -f "$list" "${tops[@]}" --timescale 1ns/1ps -nospecify --threads "$threads" --build-threads "$threads" \
   "${options[@]}" "${plusargs[@]}" 2>&1 | tee "$log" | grep --line-buffered -E "^shift:|^SHIFT"
 status=${PIPESTATUS[0]}
 set -e
