@@ -7,6 +7,12 @@ REV2_POWER_NETLIST = $(REV2_CHECK_LAYOUT)/$(DESIGN_NAME).v
 .PHONY: rev2-own-shift_access rev2-shift-access-bad rev2-own-memory_test_power rev2-memory-test-power-bad \
         rev2-decap-figures
 
+# Revision 2's macros are never read in scan test, so their read registers start at random, as the flip-flops
+# do. Left unknown, they would drive unknown data into the logic for the whole workload.
+rev2-own-shift_power rev2-shift-access-bad: export SHIFT_SIM_FILES = tests/shift/read_register_start.sv \
+  tests/shift/read_register_start_bind.sv
+rev2-own-shift_power rev2-shift-access-bad: export SHIFT_SIM_TOPS = read_register_start_bind
+
 # No macro enabled or accessed at any clock edge of the shift workload that rev2-own-shift_power runs
 REV2_SHIFT_SIM = $(REV2_DIR)/shift/sim
 shift_access_command = python3 signoff/checks/shift_access.py --netlist $(1) --sim $(2) --macros $(REV2_MACRO_COUNT) --out $(3)
