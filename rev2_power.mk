@@ -35,7 +35,7 @@ rev2-shift-access-bad:
 	@if $(call shift_access_command,$(REV2_SHIFT_BAD_DIR)/$(DESIGN_NAME).v,$(REV2_SHIFT_BAD_DIR)/sim,$(REV2_SHIFT_BAD_DIR)) \
 	  > $(REV2_SHIFT_BAD_DIR)/check.log 2>&1; then echo "shift access bad: FAIL, the check passed"; exit 1; fi
 	@grep -h "^shift access: window\|^shift access: FAIL" $(REV2_SHIFT_BAD_DIR)/check.log
-	@grep -q "FAIL: .*u_survivor_ram.u_macro has port_access" $(REV2_SHIFT_BAD_DIR)/check.log \
+	@grep -q "u_survivor_ram.u_macro has port_access" $(REV2_SHIFT_BAD_DIR)/shift_access.rpt \
 	  || { echo "shift access bad: FAIL, the check failed for another reason"; exit 1; }
 	@echo "shift access bad: PASS, the ungated macro's accesses failed the check"
 

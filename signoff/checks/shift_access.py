@@ -45,21 +45,22 @@ def constant(net):
     return None
 
 
-def classify(state):
-    """Kinds that an edge falls under, from the values of the enables just before it."""
+def classify(clock, state):
+    """Kinds that an edge of one clock pin falls under, from the pins' values just before it."""
     men, wen, ren, bist_en, bist_men, bist_wen, bist_ren = state
-    if any(value not in ("0", "1") for value in state):
+    if clock == "A_CLK":
+        if any(value not in ("0", "1") for value in (men, wen, ren, bist_en)):
+            return ["unknown"]
+        kinds = ["port_enable"] if men == "1" else []
+        # The macro's model takes the BIST port's pins when A_BIST_EN is high, and the functional ones otherwise
+        if bist_en == "0" and men == "1" and "1" in (wen, ren):
+            kinds.append("port_access")
+        return kinds
+    if any(value not in ("0", "1") for value in (bist_en, bist_men, bist_wen, bist_ren)):
         return ["unknown"]
-    kinds = []
-    if men == "1":
-        kinds.append("port_enable")
-    if bist_men == "1":
-        kinds.append("bist_enable")
+    kinds = ["bist_enable"] if bist_men == "1" else []
     if bist_en == "1":
         kinds.append("bist_selected")
-    # The macro's model takes the BIST port's pins when A_BIST_EN is high, and the functional ones otherwise
-    if bist_en == "0" and men == "1" and "1" in (wen, ren):
-        kinds.append("port_access")
     if bist_en == "1" and bist_men == "1" and "1" in (bist_wen, bist_ren):
         kinds.append("bist_access")
     return kinds
@@ -116,7 +117,7 @@ def count(netlist_path, dump, windows_path, scope):
                     state = tuple(value(pins[pin], settled) for pin in PINS if pin not in ("A_CLK", "A_BIST_CLK"))
                     for clock in clocks:
                         tally["edges" if clock == "A_CLK" else "bist_edges"] += 1
-                        for kind in classify(state):
+                        for kind in classify(clock, state):
                             tally[kind] += 1
                             if kind != "bist_selected":
                                 first_seen.setdefault((macro["name"], kind), time * unit / 1e6)
@@ -158,9 +159,9 @@ def main():
 
     # Judge each window: every clock edge seen, no enable high, no access, nothing unknown
     lines = ["SRAM accesses in scan shift and capture", "", f"Netlist {args.netlist}", f"Dump {args.sim}/shift.vcd", "",
-             "An edge is a rising edge of A_CLK or A_BIST_CLK, judged on the pins' values just before it.",
-             "A port access has A_BIST_EN low, A_MEN high and A_WEN or A_REN high; a BIST access has A_BIST_EN,",
-             "A_BIST_MEN and A_BIST_WEN or A_BIST_REN high.", ""]
+             "Each rising edge of A_CLK and of A_BIST_CLK is judged on the pins' values just before it.",
+             "At A_CLK, a port access has A_BIST_EN low, A_MEN high and A_WEN or A_REN high. At A_BIST_CLK, a BIST",
+             "access has A_BIST_EN, A_BIST_MEN and A_BIST_WEN or A_BIST_REN high.", ""]
     header = f"{'Window':<8}{'Cycles':>8}{'Edges':>8}" + "".join(f"{kind:>15}" for kind in KINDS)
     lines.append(header)
     for number, window in enumerate(windows):
