@@ -140,16 +140,17 @@ while {[gets $list line] >= 0} {
     lappend values [lindex $power [expr {4 * $index + 3}]]
   }
 
-  # Hold the groups to the total, which also shows that they come in the order read
+  # Hold the groups to the total, which also shows that they come in the order read. The timer adds in
+  # single precision, so they agree to a part in 10,000.
   set parts [tcl::mathop::+ {*}[lrange $values 1 end]]
-  if {abs($parts - [lindex $values 0]) > 1e-6 * [lindex $values 0]} {
+  if {abs($parts - [lindex $values 0]) > 1e-4 * [lindex $values 0]} {
     stop "the groups add up to $parts W, not the total [lindex $values 0] W"
   }
   puts $table [join [list $path {*}$values] \t]
   flush $table
   incr count
-  puts [format "memory power: %s, %.4f mW, macros %.4f mW, clock %.4f mW" $path [expr {1e3 * [lindex $values 0]}] \
-    [expr {1e3 * [lindex $values 4]}] [expr {1e3 * [lindex $values 3]}]]
+  puts [format "memory power: %s, %.4f mW, macros %.4f mW" $path [expr {1e3 * [lindex $values 0]}] \
+    [expr {1e3 * [lindex $values 4]}]]
 }
 close $list
 close $table
