@@ -86,7 +86,7 @@ rev2-decap-figures: decap-capacitance
 	@test -f $(REV2_POWER_BASIS_REPORT) || { echo "decap figures: FAIL, run make rev2-own-power_basis first"; exit 1; }
 	@window=$$(sed -n 's/^Worst shift window (\(window_[0-9]*\))$$/\1/p' $(REV2_POWER_BASIS_REPORT)); \
 	  test -n "$$window" || { echo "decap figures: FAIL, $(REV2_POWER_BASIS_REPORT) names no worst shift window"; exit 1; }; \
-	  DECAP_FIGURES_DB=$(REV2_FLOW_DIR)/finish/$(DESIGN_NAME).odb DECAP_FIGURES_OUT=$(REV2_DIR)/decap_figures \
+	  DECAP_FIGURES_DEF=$(REV2_CHECK_LAYOUT)/$(DESIGN_NAME).def DECAP_FIGURES_OUT=$(REV2_DIR)/decap_figures \
 	  DECAP_FIGURES_FUNC=$(REV2_DIR)/power_basis/func/instances.tsv \
 	  DECAP_FIGURES_SHIFT=$(REV2_DIR)/power_basis/$$window/instances.tsv DECAP_CAPACITANCE=$(DECAP_DIR)/capacitance.tsv \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/rev2_decap_figures.tcl

@@ -1,6 +1,11 @@
 # Decap figures of a finished layout
 
-read_db $::env(DECAP_FIGURES_DB)
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DECAP_FIGURES_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set out $::env(DECAP_FIGURES_OUT)
@@ -91,6 +96,12 @@ dict for {name count} $counts {
 puts [format "$label: decap %.3f nF in all, leakage %.3f uA, %.4f mW at %s V" [expr {$total_placed * 1e9}] \
   [expr {$total_leakage * 1e6}] [expr {$total_leakage * $::env(ECO4_SUPPLY) * 1e3}] $::env(ECO4_SUPPLY)]
 
+# Index the instances by their names without the DEF's escapes, as the power tables write them
+set instances [dict create]
+foreach inst [$block getInsts] {
+  dict set instances [string map {\\ {}} [$inst getName]] $inst
+}
+
 # Switched capacitance of each tile: each instance's power over V^2 f, shared among the tiles that its
 # outline covers, the standard cells and the macros apart. Decaps switch nothing.
 proc switched {path frequency} {
@@ -101,10 +112,11 @@ proc switched {path frequency} {
   set totals {cells 0.0 macros 0.0 decap 0.0}
   foreach row [read_table $path] {
     set power [dict get $row total_w]
-    set inst [$::block findInst [string map {\\ {}} [dict get $row instance]]]
-    if {$inst eq "NULL"} {
+    set name [string map {\\ {}} [dict get $row instance]]
+    if {![dict exists $::instances $name]} {
       stop "$path names [dict get $row instance], which the layout lacks"
     }
+    set inst [dict get $::instances $name]
     set master [$inst getMaster]
     if {[dict exists $::capacitance [$master getName]]} {
       dict set totals decap [expr {[dict get $totals decap] + $power}]
