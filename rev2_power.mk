@@ -9,18 +9,24 @@ REV2_POWER_NETLIST = $(REV2_CHECK_LAYOUT)/$(DESIGN_NAME).v
 
 # Revision 2's macros are never read in scan test, so their read registers start at random, as the flip-flops
 # do. Left unknown, they would drive unknown data into the logic for the whole workload.
-rev2-own-shift_power rev2-shift-access-bad: export SHIFT_SIM_FILES = tests/shift/read_register_start.sv \
+rev2-own-shift_power rev2-own-shift_access rev2-shift-access-bad: export SHIFT_SIM_FILES = tests/shift/read_register_start.sv \
   tests/shift/read_register_start_bind.sv
-rev2-own-shift_power rev2-shift-access-bad: export SHIFT_SIM_TOPS = read_register_start_bind
+rev2-own-shift_power rev2-own-shift_access rev2-shift-access-bad: export SHIFT_SIM_TOPS = read_register_start_bind
 
-# No macro enabled or accessed at any clock edge of the shift workload that rev2-own-shift_power runs
-REV2_SHIFT_SIM = $(REV2_DIR)/shift/sim
-shift_access_command = python3 signoff/checks/shift_access.py --netlist $(1) --sim $(2) --macros $(REV2_MACRO_COUNT) --out $(3)
+# No macro enabled or accessed at any clock edge of the shift workload's simulation, run again on its own with
+# the same netlist, patterns and seed
+REV2_SHIFT_ACCESS_DIR = $(REV2_DIR)/shift_access
+shift_access_run = SHIFT_NETLIST=$(1) SHIFT_SIM_DIR=$(2)/sim SHIFT_PATTERNS=$(SHIFT_PATTERNS) SHIFT_SEED=$(SHIFT_SEED) \
+  SHIFT_LOAD_PATTERNS=$(SHIFT_LOAD_PATTERNS) tools/shift_sim.sh > $(2)/sim.log 2>&1 \
+  || { tail -5 $(2)/sim.log; echo "shift access: FAIL, the shift simulation did not run"; exit 1; }
+shift_access_command = python3 signoff/checks/shift_access.py --netlist $(1) --sim $(2)/sim --macros $(REV2_MACRO_COUNT) --out $(2)
 
 rev2-own-shift_access:
-	@test -s $(REV2_SHIFT_SIM)/shift.vcd \
-	  || { echo "shift access: FAIL, no dump in $(REV2_SHIFT_SIM): run make rev2-own-shift_power first"; exit 1; }
-	$(call shift_access_command,$(REV2_POWER_NETLIST),$(REV2_SHIFT_SIM),$(REV2_DIR)/shift_access)
+	@rm -rf $(REV2_SHIFT_ACCESS_DIR)
+	@mkdir -p $(REV2_SHIFT_ACCESS_DIR)
+	@echo "shift access: the shift workload's simulation of $(REV2_POWER_NETLIST), log in $(REV2_SHIFT_ACCESS_DIR)/sim.log"
+	@$(call shift_access_run,$(REV2_POWER_NETLIST),$(REV2_SHIFT_ACCESS_DIR))
+	$(call shift_access_command,$(REV2_POWER_NETLIST),$(REV2_SHIFT_ACCESS_DIR))
 
 # Bad input: the netlist with the survivor RAM's wrapper ungated, whose macro scan state must access
 REV2_SHIFT_BAD_DIR = $(REV2_DIR)/shift_access_bad
@@ -28,11 +34,9 @@ rev2-shift-access-bad:
 	@rm -rf $(REV2_SHIFT_BAD_DIR)
 	@mkdir -p $(REV2_SHIFT_BAD_DIR)
 	@python3 tests/faults/rev2_ungated_macro.py $(REV2_POWER_NETLIST) $(REV2_SHIFT_BAD_DIR)/$(DESIGN_NAME).v
-	@SHIFT_NETLIST=$(REV2_SHIFT_BAD_DIR)/$(DESIGN_NAME).v SHIFT_SIM_DIR=$(REV2_SHIFT_BAD_DIR)/sim SHIFT_PATTERNS=4 \
-	  SHIFT_SEED=$(SHIFT_SEED) SHIFT_LOAD_PATTERNS=1 tools/shift_sim.sh > $(REV2_SHIFT_BAD_DIR)/sim.log 2>&1 \
-	  || { tail -5 $(REV2_SHIFT_BAD_DIR)/sim.log; echo "shift access bad: FAIL, no simulation"; exit 1; }
+	@$(call shift_access_run,$(REV2_SHIFT_BAD_DIR)/$(DESIGN_NAME).v,$(REV2_SHIFT_BAD_DIR))
 	@echo "shift access bad: the ungated netlist's workload, log in $(REV2_SHIFT_BAD_DIR)/check.log"
-	@if $(call shift_access_command,$(REV2_SHIFT_BAD_DIR)/$(DESIGN_NAME).v,$(REV2_SHIFT_BAD_DIR)/sim,$(REV2_SHIFT_BAD_DIR)) \
+	@if $(call shift_access_command,$(REV2_SHIFT_BAD_DIR)/$(DESIGN_NAME).v,$(REV2_SHIFT_BAD_DIR)) \
 	  > $(REV2_SHIFT_BAD_DIR)/check.log 2>&1; then echo "shift access bad: FAIL, the check passed"; exit 1; fi
 	@grep -h "^shift access: window\|^shift access: FAIL" $(REV2_SHIFT_BAD_DIR)/check.log
 	@grep -q "u_survivor_ram.u_macro has port_access" $(REV2_SHIFT_BAD_DIR)/shift_access.rpt \
