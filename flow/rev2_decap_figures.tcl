@@ -164,8 +164,8 @@ foreach mode {func shift} {
     [expr {[dict get $totals cells] * 1e12}] [expr {[dict get $totals macros] * 1e12}] [expr {[dict get $totals decap] * 1e3}]]
 }
 
-# The functional rule: ten times each tile's standard-cell switched capacitance within one tile, the
-# tile's own decap first and then its neighbours', those with most to spare first
+# The functional rule: ten times each tile's standard-cell switched capacitance within one tile. ECO 4's
+# allotment gives each tile its own decap first and then its neighbours', those with most to spare first.
 set tiles {}
 for {set c 0} {$c < $columns} {incr c} {
   for {set r 0} {$r < $tile_rows} {incr r} {
@@ -207,12 +207,82 @@ foreach pair [lsort -real -decreasing -index 1 [lmap key $tiles {list $key [dict
   }
 }
 
+# The best allotment, as a maximum flow from each tile's decap to the targets within one tile of it, in pF.
+# ECO 4's order can leave a tile short while another allotment meets every target.
+set graph [dict create]
+set residual [dict create]
+proc add_edge {from to capacity} {
+  dict lappend ::graph $from $to
+  dict lappend ::graph $to $from
+  dict set ::residual "$from|$to" $capacity
+  if {![dict exists $::residual "$to|$from"]} {
+    dict set ::residual "$to|$from" 0.0
+  }
+}
+foreach key $tiles {
+  lassign $key c r
+  set here [expr {[dict exists $placed $key] ? 1e12 * [dict get $placed $key] : 0.0}]
+  if {$here > 0} {
+    add_edge source "decap $key" $here
+    foreach dc {-1 0 1} {
+      foreach dr {-1 0 1} {
+        set other "[expr {$c + $dc}] [expr {$r + $dr}]"
+        if {[dict exists $target $other] && [dict get $target $other] > 0} {
+          add_edge "decap $key" "tile $other" 1e9
+        }
+      }
+    }
+  }
+  if {[dict get $target $key] > 0} {
+    add_edge "tile $key" sink [expr {1e12 * [dict get $target $key]}]
+  }
+}
+set flow 0.0
+while 1 {
+  set previous [dict create source {}]
+  set queue [list source]
+  while {[llength $queue] && ![dict exists $previous sink]} {
+    set queue [lassign $queue node]
+    foreach next [dict get $graph $node] {
+      if {![dict exists $previous $next] && [dict get $residual "$node|$next"] > 1e-9} {
+        dict set previous $next $node
+        lappend queue $next
+      }
+    }
+  }
+  if {![dict exists $previous sink]} break
+  set path {}
+  set node sink
+  set bottleneck 1e9
+  while {$node ne "source"} {
+    set from [dict get $previous $node]
+    set bottleneck [expr {min($bottleneck, [dict get $residual "$from|$node"])}]
+    lappend path [list $from $node]
+    set node $from
+  }
+  foreach edge $path {
+    lassign $edge from to
+    dict set residual "$from|$to" [expr {[dict get $residual "$from|$to"] - $bottleneck}]
+    dict set residual "$to|$from" [expr {[dict get $residual "$to|$from"] + $bottleneck}]
+  }
+  set flow [expr {$flow + $bottleneck}]
+}
+set best_short [dict create]
+foreach key $tiles {
+  set want [expr {1e12 * [dict get $target $key]}]
+  set met [expr {$want > 0 ? $want - [dict get $residual "tile $key|sink"] : 0.0}]
+  dict set best_short $key [expr {max(0.0, ($want - $met) * 1e-12)}]
+}
+puts [format "$label: the best allotment gives %.2f pF of the %.2f pF that the targets ask" $flow \
+  [expr {1e12 * [tcl::mathop::+ 0.0 {*}[dict values $target]]}]]
+
 # Each tile's figures. The bound on a tile's droop shares its standard cells' switched charge with the
 # decap placed within one tile of it, with no supply from the grid during the edge.
 set table [open $out/tiles.tsv w]
 puts $table [join {tile x_um y_um func_pf shift_pf func_macro_pf shift_macro_pf target_pf placed_pf reach_pf shortfall_pf \
-  func_bound_pct shift_bound_pct} "\t"]
+  eco4_allotment_shortfall_pf func_bound_pct shift_bound_pct} "\t"]
 set shortfalls {}
+set greedy_shortfalls {}
 set met 0
 set ruled 0
 set shift_bounds {}
@@ -224,7 +294,8 @@ foreach key $tiles {
   set sm [expr {[dict exists $shift_macros $key] ? [dict get $shift_macros $key] : 0.0}]
   set here [expr {[dict exists $placed $key] ? [dict get $placed $key] : 0.0}]
   set want [dict get $target $key]
-  set short [expr {max(0.0, [dict get $owed $key])}]
+  set short [dict get $best_short $key]
+  set greedy [expr {max(0.0, [dict get $owed $key])}]
   set near 0.0
   foreach dc {-1 0 1} {
     foreach dr {-1 0 1} {
@@ -239,7 +310,7 @@ foreach key $tiles {
   if {$f == 0 && $s == 0 && $here == 0 && $fm == 0 && $sm == 0} continue
   set x [um [expr {[$core xMin] + $c * $tile}]]
   set y [um [expr {[$core yMin] + $r * $tile}]]
-  puts $table [join [list "$c,$r" $x $y {*}[lmap value [list $f $s $fm $sm $want $here $near $short] \
+  puts $table [join [list "$c,$r" $x $y {*}[lmap value [list $f $s $fm $sm $want $here $near $short $greedy] \
     {format %.3f [expr {$value * 1e12}]}] [format %.2f $bound_f] [format %.2f $bound_s]] "\t"]
   if {$f > 0} {
     incr ruled
@@ -247,6 +318,9 @@ foreach key $tiles {
       lappend shortfalls [format "tile %d,%d at (%s, %s) um: %.2f pF short of %.2f pF" $c $r $x $y [expr {$short * 1e12}] [expr {$want * 1e12}]]
     } else {
       incr met
+    }
+    if {$greedy > 1e-15} {
+      lappend greedy_shortfalls [format "tile %d,%d: %.2f pF" $c $r [expr {$greedy * 1e12}]]
     }
   }
   if {$s * 1e12 >= $::env(ECO4_BOUND_MIN_PF)} {
@@ -273,6 +347,7 @@ puts [format "$label: %d tiles of %s um; the functional rule of %s times is met 
 foreach line $shortfalls {
   puts "$label: shortfall, $line"
 }
+puts "$label: ECO 4's allotment would leave [llength $greedy_shortfalls] tiles short: [join $greedy_shortfalls {, }]"
 set ordered [lsort -real -decreasing -index 0 $shift_bounds]
 set within 0
 foreach entry $ordered {
