@@ -471,6 +471,16 @@ the runs that decided something follow the table.
      - n/a
      - n/a
      - n/a
+   * - rev2-power-1
+     - dc407f0 to 16b55c7 (layout of 2e64d74)
+     - revision 2's own checks shift_access, memory_test_power and power_basis with their bad inputs, its shift workload and the decap figures, on the sign-off's parasitics, power and drop of its layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -518,3 +528,4 @@ Records
    rev2-1
    rev2-2
    rev2-gls-1
+   rev2-power-1
