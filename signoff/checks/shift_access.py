@@ -175,7 +175,7 @@ def main():
             if tally["edges"] != cycles or tally["bist_edges"] != cycles:
                 misses.append(f"window {window['number']}: {name} saw {tally['edges']} A_CLK and {tally['bist_edges']} "
                               f"A_BIST_CLK edges, not its {cycles} cycles")
-            for kind in ["port_enable", "bist_enable", "port_access", "bist_access", "unknown"]:
+            for kind in ["port_access", "bist_access", "port_enable", "bist_enable", "unknown"]:
                 if tally[kind]:
                     misses.append(f"window {window['number']}: {name} has {kind} at {tally[kind]} edges")
     lines.append("")
