@@ -32,12 +32,12 @@ Any enable high, any access and any unknown pin fails the check.
 The bad input (``make rev2-shift-access-bad``) ties the two ``test_mode`` inputs in the logic ahead of the
 survivor RAM's enables to their functional values (``tests/faults/rev2_ungated_macro.py``), which is the
 wrapper without its gate, and runs the same workload on that netlist. The check failed on the survivor RAM
-alone, in every window.
+alone, in every window, with 330 to 385 accesses in 774 cycles.
 
 .. code-block:: text
 
    shift access: window 1: 774 cycles, 21672 macro clock edges, port_enable 180, bist_enable 205, port_access 180, bist_access 205, bist_selected 387, unknown 0
-   shift access: FAIL: 16 misses, the first: window 1: u_viterbi.u_survivor_ram.u_macro has port_enable at 180 edges
+   shift access: FAIL: 16 misses, the first: window 1: u_viterbi.u_survivor_ram.u_macro has port_access at 180 edges
    shift access bad: PASS, the ungated macro's accesses failed the check
 
 The shift power check (``shift-power-calibration`` and ``shift-power``, as ECO 4's own ``shift_power`` runs
@@ -141,12 +141,12 @@ straps and vias stay below 21% of the DC limit in every solve. The grid needs no
 Memory test power
 -----------------
 
-``make rev2-own-memory_test_power`` runs the whole memory test (14 macros, 435,258 cycles of ``BUSY``) on the
+``make rev2-own-memory_test_power`` runs the whole memory test (14 macros, 435,200 operations) on the
 layout's netlist from random register starts, with a counter bound to every macro
 (``tests/memory_power/``). Each counter follows March C- over both backgrounds at its macro's pins, checks
 every operation's kind and address against it, and reports each step's reads and writes. It also opens the
 dump for 256 cycles from the 16th operation of each step (224 cycles in a step of 256), one sample a step,
-since the whole test would dump some 5 GB. The read registers of the idle macros start at random, as in the
+since the whole test would dump some 3 GB. The read registers of the idle macros start at random, as in the
 shift workload. The check then takes each step's power as the macro's counted operations times the typical
 Liberty's energy of a ``A_BIST_CLK`` edge, over the step's cycles, plus the timer's power of the block on the
 step's sample with no clock-pin energy on any macro (one session for all 168 samples), and solves the worst
@@ -173,7 +173,7 @@ and 6 to 11 the checkerboard.
      - Least step (M5, solid)
    * - Nine line RAMs (2048x64)
      - 122.39, 155.37
-     - step 11 of ``u_line_ram6``: 10.71, 26.46, 37.17 (step 6 of the others: 13.59, 22.89, 36.48)
+     - step 11 of ``u_line_ram6``: 10.71, 26.46, 37.17 (the other eight 36.48 to 36.93)
      - 24.97
    * - Survivor RAM (256x64)
      - 49.63, 63.44
@@ -192,11 +192,11 @@ and 6 to 11 the checkerboard.
      - step 11: 1.71, 15.75, 17.46
      - 15.58
 
-On the line RAMs, the rest of the block draws 13.9 mW in M0 of the solid background and 22.9 to 26.5 mW in
-every step where the test's data word changes from cycle to cycle (M1 to M4, and the whole checkerboard). The
-timer gives the macros' other pins 8.4 mW in those steps against 0.04 mW in M0: the BIST data bus reaches the
-``A_BIST_DIN`` pins of all nine line RAMs, and an idle macro's pin draws 0.23 to 0.24 pJ a toggle by the
-Liberty. The worst step is 16.4% above the counted functional peak (31.930 mW), and keeps every limit.
+On the line RAMs, the rest of the block draws 13.9 mW in M0 and 14.3 mW in M5 of the solid background, where
+the test's data word stays the same, and 19.5 to 26.5 mW in the other steps, where it changes from cycle to
+cycle. The timer gives the macros' other pins 4.2 to 8.5 mW in those steps against 0.04 mW in M0: the BIST data
+bus reaches the ``A_BIST_DIN`` pins of all nine line RAMs, and an idle macro's pin draws 0.23 to 0.24 pJ a
+toggle by the Liberty. The worst step is 16.4% above the counted functional peak (31.930 mW), and keeps every limit.
 
 .. list-table:: Worst memory test step against the limits
    :header-rows: 1
@@ -221,7 +221,7 @@ Liberty. The worst step is 16.4% above the counted functional peak (31.930 mW), 
      - 70%
 
 The simulation took 660 s at two threads, the samples' extraction 91 s, the timer session 927 s at 0.84 GB,
-and the solve 170 s at 2.0 GB. A first run failed after its solve, which gave 37.1694 mW against the session's
+and the solve 179 s at 2.0 GB. A first run failed after its solve, which gave 37.1694 mW against the session's
 37.1687 mW, because the check held them to a part in 100,000 and the session sums in single precision. The
 check now holds them to a part in 10,000.
 
