@@ -13,7 +13,7 @@ set max_fanout [setting CHECK_RESET_MAX_FANOUT 8]
 set max_depth [setting CHECK_RESET_MAX_DEPTH 6]
 set max_arrival [setting CHECK_RESET_MAX_ARRIVAL 3.0]
 set main_clock [setting CHECK_MAIN_CLOCK clk]
-set synchronizer_net u_clk_reset_sync.second_stage
+set synchronizer_net [setting CHECK_RESET_SYNCHRONIZER u_clk_reset_sync.second_stage]
 
 # Latest arrival at a pin of a rising edge launched by the main clock's rising edge, as a clock or as data
 proc late_rise {pin clock_path} {
