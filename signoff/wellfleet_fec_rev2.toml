@@ -60,10 +60,10 @@ names = ["cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_w
 reason = "no register of the map has bits 15 to 7, so those bits of a write are not stored"
 
 # Crossings
-# Chain 7 ends on one of the cfg_clk flip-flops, which one depends on placement
+# Chain 7 ends on the cfg_clk flip-flop that the stitch by location reaches last
 [[crossing]]
 scheme = "other"
-from = ["*"]
+from = ["u_ack_reset_sync.second_stage"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan chain 7 ends in the cfg_clk domain; scan_out carries chain data only in the shift mode, where both clocks run in phase"
@@ -76,20 +76,21 @@ reason = "request and acknowledge levels of the four-phase register-port handsha
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_port.held_addr", "u_cfg_port.held_wdata", "u_cfg_port.held_write"]
-reason = "held while the request level is high; the clk side reads them only after its request synchronizer shows the level"
+reason = "held while the request level is high; the clk side reads them only after its request synchronizer shows the level, the memory test controller's TEST_CONTROL fields and start included"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.held_rdata"]
 to = ["u_cfg_port.cfg_rdata"]
-reason = "held while the acknowledge level is high; the cfg_clk side loads cfg_rdata only after its acknowledge synchronizer shows the level"
+reason = "held while the acknowledge level is high; the cfg_clk side loads cfg_rdata only after its acknowledge synchronizer shows the level, the memory test's status registers included"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_ack_reset_sync.first_stage", "u_ack_reset_sync.second_stage", "u_clk_reset_sync.first_stage", "u_clk_reset_sync.second_stage"]
+to = ["u_ack_reset_sync.first_stage", "u_ack_reset_sync.second_stage", "u_clk_reset_sync.first_stage", "u_clk_reset_sync.second_stage",
+      "u_control_reset_sync.first_stage", "u_control_reset_sync.second_stage"]
 modes = ["func"]
-reason = "rst_n asserts asynchronously and is released through a reset synchronizer in each domain it clears"
+reason = "rst_n asserts asynchronously and is released through a reset synchronizer in each domain it clears; in clk the data path's and the control's each have their own, so that a memory test can hold the data path alone"
 
 [[crossing]]
 scheme = "reset"
@@ -103,11 +104,11 @@ scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_cfg_reset_to_clk.first_stage"]
 modes = ["func"]
-reason = "cfg_rst_n reaches the clk domain through a two-flop synchronizer on both edges and clears the request side synchronously"
+reason = "cfg_rst_n reaches the clk domain through a two-flop synchronizer on both edges and clears the request side synchronously; the synchronizer itself is cleared by the control's reset"
 
 # Power workload. The taps are release 1.0's, since revision 2 keeps its floorplan and grid.
 [power]
-workload = "test=sustained"
+workload = "test=sustained,cases=build/eco1/src/tests/cases"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
 sources.VDD = [["TopMetal2", 189.77, 2705.26], ["TopMetal2", 948.84, 2705.26], ["TopMetal2", 1707.91, 2705.26],
@@ -115,3 +116,90 @@ sources.VDD = [["TopMetal2", 189.77, 2705.26], ["TopMetal2", 948.84, 2705.26], [
 sources.VSS = [["TopMetal2", 650.16, 2705.26], ["TopMetal2", 1370.16, 2705.26], ["TopMetal2", 2090.16, 2705.26],
                ["TopMetal2", 2810.16, 2705.26], ["TopMetal2", 3530.16, 2705.26]]
 
+
+# Faults
+# A fault's copy of the build holds no sign-off run, so the own checks that read one take the layout's own
+# results instead. The clock tree reads the flow's slow parasitics, the power grid a static solve of the
+# copied layout at the default activity, and the reset tree its pin loads alone.
+[[fault]]
+name = "stretched_die"
+build = "python3 tests/faults/stretch_die.py build/rev2/flow/floorplan/wellfleet_fec.def"
+needs = ["build/rev2/flow/floorplan/wellfleet_fec.def", "build/rev2/flow/synth/wellfleet_fec.v"]
+command = "make rev2-own-utilization"
+says = "utilization: FAIL: outline ratio"
+
+[[fault]]
+name = "delay_cell_in_clock_branch"
+build = "python3 tests/faults/slow_clock_leaf.py build/rev2/flow/finish/wellfleet_fec.def"
+needs = ["build/rev2/flow/finish/wellfleet_fec.def", "build/rev2/flow/finish/wellfleet_fec_slow.spef"]
+command = "CHECK_MODES=func=constraints/func.sdc CHECK_CORNERS=slow CHECK_SPEF=build/rev2/flow/finish/wellfleet_fec_slow.spef make rev2-own-clock_tree"
+says = "FAIL: clk skew"
+
+[[fault]]
+name = "rails_cut_from_straps"
+build = "python3 tests/faults/cut_rail_vias.py build/rev2/flow/finish/wellfleet_fec.def"
+needs = ["build/rev2/flow/finish/wellfleet_fec.def"]
+command = "IR_DEF=build/rev2/flow/finish/wellfleet_fec.def tests/faults/ir_results.sh build/faults/power_grid/ir && make rev2-own-power_grid REV2_SIGNOFF_DIR=build/faults/power_grid"
+says = "FAIL: VDD Metal1 at"
+
+[[fault]]
+name = "wide_tm2_bus"
+build = "python3 tests/faults/widen_tm2_bus.py build/rev2/flow/finish/wellfleet_fec.gds"
+needs = ["build/rev2/flow/finish/wellfleet_fec.gds"]
+command = "make rev2-own-tm2_spacing"
+says = "places closer than 5 um"
+
+[[fault]]
+name = "unreset_pkt_error"
+patch = "tests/faults/rev2_unreset_pkt_error.patch"
+command = "make rev2-own-four_state"
+says = "pkt_error is unknown"
+
+[[fault]]
+name = "crossed_scan_chains"
+build = "python3 tests/faults/cross_scan_chains.py build/rev2/flow/finish/wellfleet_fec.v"
+needs = ["build/rev2/flow/finish/wellfleet_fec.v"]
+command = "make rev2-own-scan_shift"
+says = "chain 2 is broken"
+
+# The flow checks run on the stitched database as it stands (-o), since a patched constraint file would
+# otherwise rerun the flow from synthesis
+[[fault]]
+name = "unconstrained_pkt_error"
+patch = "tests/faults/unconstrained_pkt_error.patch"
+needs = ["build/rev2/flow/stitch/wellfleet_fec.odb"]
+command = "make VARIANT=rev2 check-flow -o build/rev2/flow/stitch/wellfleet_fec.odb"
+says = "pkt_error is not constrained"
+
+[[fault]]
+name = "mirrored_line_macro"
+build = "make VARIANT=rev2 --eval 'mirror-line-macro: ; $(LAYOUT_RUN) tests/faults/flip_line_macro.tcl' mirror-line-macro"
+needs = ["build/rev2/flow/stitch/wellfleet_fec.odb"]
+command = "make VARIANT=rev2 check-floorplan -o build/rev2/flow/stitch/wellfleet_fec.odb"
+says = "floorplan check: FAIL  column 1 faces east"
+
+# The hold repair's layout, before the cure rounds, stands in the final layout's place, with the parasitics
+# that OpenROAD extracts from it, as the rounds read them. The estimate named four nets there.
+[[fault]]
+name = "cures_taken_back"
+build = "cp build/rev2/flow/eco/wellfleet_fec.def build/rev2/flow/finish/wellfleet_fec.def && make --eval 'extract-before-cures: ; EXTRACT_DEF=build/rev2/flow/eco/wellfleet_fec.def EXTRACT_DIR=build/rev2/flow/finish/openroad $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/eco3_extract.tcl' extract-before-cures"
+needs = ["build/rev2/flow/eco/wellfleet_fec.def", "build/rev2/flow/finish/wellfleet_fec.def",
+         "build/rev2/flow/finish/openroad/wellfleet_fec_slow.spef", "build/rev2/flow/finish/openroad/wellfleet_fec_fast.spef"]
+command = "CHECK_SPEF=build/rev2/flow/finish/openroad/wellfleet_fec_%c.spef make rev2-own-noise"
+says = "noise: FAIL"
+
+[[fault]]
+name = "overloaded_reset_buffer"
+build = "python3 tests/faults/overloaded_reset_buffer.py build/rev2/flow/finish/wellfleet_fec.def"
+needs = ["build/rev2/flow/finish/wellfleet_fec.def"]
+command = "CHECK_SPEF= make rev2-own-reset_tree"
+says = "drives 16 loads"
+
+# The sign-off's bench sees the macros only through the block's ports, and the kit's model takes the test
+# port whenever A_BIST_EN is high, so a missing quiet cycle changes no read and no test length there. The
+# macro pin rules of the own bench judge every edge of A_BIST_EN.
+[[fault]]
+name = "bist_enable_with_access"
+patch = "tests/faults/rev2_bist_enable_with_access.patch"
+command = "make rev2-bench"
+says = "A_BIST_EN changed to 1"
