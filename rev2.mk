@@ -7,7 +7,7 @@ REV2_CONFIG = signoff/$(DESIGN_NAME)_rev2.toml
 REV2_SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)-rev2
 REV2_STAGES = synth floorplan gplace stitch place cts route eco cures decap finish
 
-.PHONY: rev2 rev2-ci-flow rev2-equivalence $(addprefix rev2-,$(REV2_STAGES)) rev2-own-reset_tree rev2-own-noise
+.PHONY: rev2 rev2-ci-flow rev2-equivalence $(addprefix rev2-,$(REV2_STAGES))
 
 # Revision 2's layout to GDS, with its picture
 rev2:
@@ -28,20 +28,89 @@ rev2-ci-flow:
 rev2-equivalence:
 	@$(MAKE) --no-print-directory VARIANT=rev2 equivalence EQUIVALENCE_DIR=$(CI_DIR)/equivalence_rev2
 
-# The reset tree and the noise estimate on a layout of revision 2, by default the last, on the sign-off run's
-# parasitics, where %s stands for the sign-off's corner name. The noise check also takes %c for the flow's,
-# so REV2_CHECK_SPEF=build/rev2/flow/finish/openroad/wellfleet_fec_%c.spef reads the extraction that the
-# rounds read.
+# Sign-off of revision 2's layout, and the project's own checks on its sign-off run
+REV2_OWN_CHECKS = utilization clock_tree power_grid tm2_spacing four_state scan_shift reset_tree noise gls shift_power
+REV2_SYNCHRONIZERS = u_clk_reset_sync u_control_reset_sync
+
+.PHONY: rev2-signoff rev2-own-checks $(addprefix rev2-own-,$(REV2_OWN_CHECKS))
+
+$(eval $(call signoff_parts,rev2,$(REV2_CONFIG),$(REV2_SIGNOFF_DIR),$(REV2_LAYOUT),$(REV2_DIR),rev2))
+
+# An own check that fails is open, not failed, while signoff/pending lists it under its name
+rev2-own-checks:
+	@status=0; \
+	for check in $(REV2_OWN_CHECKS); do \
+	  echo "rev2 own-checks: $$check"; \
+	  if $(MAKE) --no-print-directory rev2-own-$$check > build/rev2_own_$$check.log 2>&1; then \
+	    echo "rev2 own-checks: $$check PASS"; \
+	  elif grep -q "^rev2-$$check[[:space:]]" signoff/pending 2>/dev/null; then \
+	    tail -3 build/rev2_own_$$check.log; echo "rev2 own-checks: $$check OPEN (listed in signoff/pending)"; \
+	  else \
+	    tail -10 build/rev2_own_$$check.log; echo "rev2 own-checks: $$check FAIL"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# Utilization of the first synthesized netlist over the floorplan's core, and the outline's ratio
+rev2-own-utilization:
+	python3 signoff/checks/utilization.py --netlist $(REV2_FLOW_DIR)/synth/$(DESIGN_NAME).v \
+	  --def $(REV2_FLOW_DIR)/floorplan/$(DESIGN_NAME).def
+
+# The layout checks read a layout of revision 2, by default the last, with the sign-off run's parasitics,
+# where %s stands for the sign-off's corner name. The noise check also takes %c for the flow's, so
+# CHECK_SPEF=build/rev2/flow/finish/openroad/wellfleet_fec_%c.spef reads the extraction that the rounds read,
+# and an empty CHECK_SPEF times the reset trees on pin loads alone.
 REV2_CHECK_LAYOUT ?= $(REV2_LAYOUT)
 REV2_CHECK_SPEF ?= $(REV2_SIGNOFF_DIR)/parasitics/%s.spef
 
+rev2-own-clock_tree:
+	CHECK_DEF=$(REV2_CHECK_LAYOUT)/$(DESIGN_NAME).def CHECK_SPEF=$${CHECK_SPEF-$(REV2_CHECK_SPEF)} \
+	  $(OPENROAD) -no_init -no_splash -exit signoff/checks/clock_tree.tcl
+
+rev2-own-power_grid:
+	$(OPENROAD) -python signoff/checks/power_grid_current.py --def $(REV2_CHECK_LAYOUT)/$(DESIGN_NAME).def \
+	  --ir $(REV2_SIGNOFF_DIR)/ir --config $(REV2_CONFIG) --out $(REV2_DIR)/power_grid
+
+rev2-own-tm2_spacing:
+	$(PYTHON_EXE) signoff/checks/tm2_spacing.py $(REV2_CHECK_LAYOUT)/$(DESIGN_NAME).gds
+
+rev2-own-four_state: $(ECO1_DIR)/source.done
+	FOUR_STATE_DIR=$(REV2_DIR)/four_state FOUR_STATE_CASES=$(REV2_CASES) tools/four_state_rev2.sh
+
+rev2-own-scan_shift:
+	SCAN_SHIFT_DIR=$(REV2_DIR)/scan_shift tools/scan_shift.sh $(REV2_CHECK_LAYOUT)/$(DESIGN_NAME).v
+
+# Both reset trees of the clk domain: the data path's behind u_clk_reset_sync, and the control's behind
+# u_control_reset_sync, which clears the registers, the memory test controller and its register stages
 rev2-own-reset_tree:
-	CHECK_DEF=$(REV2_CHECK_LAYOUT)/$(DESIGN_NAME).def CHECK_SPEF=$(REV2_CHECK_SPEF) CHECK_CORNERS="slow fast" \
-	  CHECK_RESET_MAX_FANOUT=8 CHECK_RESET_MAX_ARRIVAL=3.0 CHECK_RESET_MAX_DEPTH= \
-	  $(OPENROAD) -no_init -no_splash -exit signoff/checks/reset_tree.tcl
+	@status=0; \
+	for synchronizer in $(REV2_SYNCHRONIZERS); do \
+	  echo "reset_tree: the tree behind $$synchronizer"; \
+	  CHECK_DEF=$(REV2_CHECK_LAYOUT)/$(DESIGN_NAME).def CHECK_SPEF=$${CHECK_SPEF-$(REV2_CHECK_SPEF)} CHECK_CORNERS="slow fast" \
+	    CHECK_RESET_SYNCHRONIZER=$$synchronizer.second_stage CHECK_RESET_MAX_FANOUT=8 CHECK_RESET_MAX_ARRIVAL=3.0 \
+	    CHECK_RESET_MAX_DEPTH= $(OPENROAD) -no_init -no_splash -exit signoff/checks/reset_tree.tcl || status=1; \
+	done; exit $$status
 
 rev2-own-noise:
-	CHECK_DEF=$(REV2_CHECK_LAYOUT)/$(DESIGN_NAME).def CHECK_SPEF=$(REV2_CHECK_SPEF) $(LAYOUT_RUN) signoff/checks/noise.tcl
+	CHECK_DEF=$${CHECK_DEF-$(REV2_CHECK_LAYOUT)/$(DESIGN_NAME).def} CHECK_SPEF=$${CHECK_SPEF-$(REV2_CHECK_SPEF)} \
+	  $(LAYOUT_RUN) signoff/checks/noise.tcl
+
+# The timed simulation of release 1.x's cases reads a set of SDF files from the sign-off run's parasitics
+VIEW_FLOW_rev2 = $(REV2_FLOW_DIR)
+VIEW_STAGE_rev2 = finish
+VIEW_SIGNOFF_DIR_rev2 = $(REV2_SIGNOFF_DIR)
+$(if $(filter rev2,$(VIEW_SETS)),,$(eval $(call view_set,rev2)))
+
+rev2-own-gls:
+	$(MAKE) --no-print-directory sdf-rev2
+	$(MAKE) --no-print-directory gls gls-fault gls-nochecks GLS_NETLIST=$(REV2_CHECK_LAYOUT)/$(DESIGN_NAME).v \
+	  GLS_SIGNOFF_DIR=$(REV2_SIGNOFF_DIR) GLS_SDF_DIR=$(VIEWS_DIR)/$(DESIGN_NAME)-rev2 GLS_DIR=$(REV2_DIR)/gls
+
+# The shift workload on the layout's netlist, then its power and drop on the sign-off run's parasitics, after
+# the same script has reproduced the sign-off's functional power and drop
+rev2-own-shift_power:
+	$(MAKE) --no-print-directory shift-workload shift-power-calibration shift-power \
+	  SHIFT_NETLIST=$(REV2_CHECK_LAYOUT)/$(DESIGN_NAME).v SHIFT_DIR=$(REV2_DIR)/shift SHIFT_LAYOUT=$(REV2_CHECK_LAYOUT) \
+	  SHIFT_SIGNOFF_DIR=$(REV2_SIGNOFF_DIR) SHIFT_CONFIG=$(REV2_CONFIG) SHIFT_POWER_DIR=$(REV2_DIR)/shift_power
 
 ifeq ($(VARIANT),rev2)
 
