@@ -87,10 +87,18 @@ reason = "held while the acknowledge level is high; the cfg_clk side loads cfg_r
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_ack_reset_sync.first_stage", "u_ack_reset_sync.second_stage", "u_clk_reset_sync.first_stage", "u_clk_reset_sync.second_stage",
-      "u_control_reset_sync.first_stage", "u_control_reset_sync.second_stage"]
+to = ["u_clk_reset_sync.first_stage", "u_clk_reset_sync.second_stage"]
+gated_by = ["u_memory_test.phase"]
 modes = ["func"]
-reason = "rst_n asserts asynchronously and is released through a reset synchronizer in each domain it clears; in clk the data path's and the control's each have their own, so that a memory test can hold the data path alone"
+reason = "rst_n asserts asynchronously and is released through the data path's reset synchronizer in clk; the memory test controller's phase, a clk register, holds its second stage low while a test runs, so the data path leaves a test as it leaves a reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ack_reset_sync.first_stage", "u_ack_reset_sync.second_stage", "u_control_reset_sync.first_stage",
+      "u_control_reset_sync.second_stage"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through a reset synchronizer in each domain it clears; in clk the control's synchronizer clears the registers, the memory test controller and its register stages, which keep working while a test holds the data path"
 
 [[crossing]]
 scheme = "reset"
@@ -108,7 +116,7 @@ reason = "cfg_rst_n reaches the clk domain through a two-flop synchronizer on bo
 
 # Power workload. The taps are release 1.0's, since revision 2 keeps its floorplan and grid.
 [power]
-workload = "test=sustained,cases=build/eco1/src/tests/cases"
+workload = "test=sustained,cases=cases"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
 sources.VDD = [["TopMetal2", 189.77, 2705.26], ["TopMetal2", 948.84, 2705.26], ["TopMetal2", 1707.91, 2705.26],
