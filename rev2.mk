@@ -94,17 +94,6 @@ rev2-own-noise:
 	CHECK_DEF=$${CHECK_DEF-$(REV2_CHECK_LAYOUT)/$(DESIGN_NAME).def} CHECK_SPEF=$${CHECK_SPEF-$(REV2_CHECK_SPEF)} \
 	  $(LAYOUT_RUN) signoff/checks/noise.tcl
 
-# The timed simulation of release 1.x's cases reads a set of SDF files from the sign-off run's parasitics
-VIEW_FLOW_rev2 = $(REV2_FLOW_DIR)
-VIEW_STAGE_rev2 = finish
-VIEW_SIGNOFF_DIR_rev2 = $(REV2_SIGNOFF_DIR)
-$(if $(filter rev2,$(VIEW_SETS)),,$(eval $(call view_set,rev2)))
-
-rev2-own-gls:
-	$(MAKE) --no-print-directory sdf-rev2
-	$(MAKE) --no-print-directory gls gls-fault gls-nochecks GLS_NETLIST=$(REV2_CHECK_LAYOUT)/$(DESIGN_NAME).v \
-	  GLS_SIGNOFF_DIR=$(REV2_SIGNOFF_DIR) GLS_SDF_DIR=$(VIEWS_DIR)/$(DESIGN_NAME)-rev2 GLS_DIR=$(REV2_DIR)/gls
-
 # The shift workload on the layout's netlist, then its power and drop on the sign-off run's parasitics, after
 # the same script has reproduced the sign-off's functional power and drop
 rev2-own-shift_power:
