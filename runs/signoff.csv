@@ -143,3 +143,20 @@ wellfleet_fec-eco4,setup_slack_ns,0.434191
 wellfleet_fec-eco4,synth_cells,21107
 wellfleet_fec-eco4,timed_endpoints,27600
 wellfleet_fec-eco4,wire_length_um,2.50248e+06
+wellfleet_fec-rev2,bench_acs_units,32
+wellfleet_fec-rev2,bench_cycles_per_bit,4
+wellfleet_fec-rev2,bench_peak_from_ns,4.27612e+06
+wellfleet_fec-rev2,bench_peak_to_ns,4.28049e+06
+wellfleet_fec-rev2,cell_area_um2,644001
+wellfleet_fec-rev2,core_area_um2,9.86487e+06
+wellfleet_fec-rev2,decode_rate_ratio,1
+wellfleet_fec-rev2,die_area_um2,1.02864e+07
+wellfleet_fec-rev2,excepted_endpoints,418
+wellfleet_fec-rev2,exceptions,9
+wellfleet_fec-rev2,hold_slack_ns,0.07287
+wellfleet_fec-rev2,max_delays_ns,11.43
+wellfleet_fec-rev2,period_ns,11.43
+wellfleet_fec-rev2,power_mw,28.5125
+wellfleet_fec-rev2,setup_slack_ns,0.296623
+wellfleet_fec-rev2,synth_cells,22146
+wellfleet_fec-rev2,timed_endpoints,28984
