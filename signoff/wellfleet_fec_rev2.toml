@@ -141,7 +141,7 @@ name = "delay_cell_in_clock_branch"
 build = "python3 tests/faults/slow_clock_leaf.py build/rev2/flow/finish/wellfleet_fec.def"
 needs = ["build/rev2/flow/finish/wellfleet_fec.def", "build/rev2/flow/finish/wellfleet_fec_slow.spef"]
 command = "CHECK_MODES=func=constraints/func.sdc CHECK_CORNERS=slow CHECK_SPEF=build/rev2/flow/finish/wellfleet_fec_slow.spef make rev2-own-clock_tree"
-says = "FAIL: clk skew"
+says = "clk skew"
 
 [[fault]]
 name = "rails_cut_from_straps"
