@@ -10,6 +10,9 @@ REV2_GLS_VIEWS = $(call view_dir,rev2)
 REV2_GLS = GLS_NETLIST=$(REV2_LAYOUT)/$(DESIGN_NAME).v GLS_SIGNOFF_DIR=$(REV2_SIGNOFF_DIR) GLS_SDF_DIR=$(REV2_GLS_SDF_DIR) \
            GLS_PLAIN_SDF_DIR=$(REV2_GLS_VIEWS) GLS_DIR=$(REV2_GLS_DIR)
 
+# The memory test's timed runs are an own check of revision 2's sign-off
+REV2_OWN_CHECKS += gls_memory
+
 .PHONY: rev2-own-gls rev2-own-gls_memory rev2-gls-sdf gls-memory gls-memory-fault \
         $(addprefix gls-memory-,$(GLS_SETUP_CORNERS)) $(addprefix gls-memory-stuck-,$(GLS_SETUP_CORNERS)) \
         $(addprefix gls-memory-late-,$(GLS_SETUP_CORNERS))
