@@ -481,6 +481,16 @@ the runs that decided something follow the table.
      - n/a
      - n/a
      - n/a
+   * - rev2-drc-1
+     - c85be28 (layout of 904c83c)
+     - the kit's extra DRC rules on revision 2's final GDS under the job runner: 862 rules, 0 markers, 70 minutes, 25.0 GB at eight cores
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
 
 Records
 -------
@@ -529,3 +539,4 @@ Records
    rev2-2
    rev2-gls-1
    rev2-power-1
+   rev2-drc-1
