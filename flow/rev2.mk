@@ -24,6 +24,13 @@ export RESET_TREE_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
 # Clock entry
 export CTS_ENTRY_BUFFER = sg13g2_buf_16
 
+# The SRAMs' A_BIST_CLK pins end on the macro branch, each on its A_CLK's net. The clock tree stage reads
+# its wire values through flow/rev2_test_clock.tcl, which sets those pins aside before the tree and joins
+# them once the macro branch stands. The script's hash is a setting of the stage, so that a change reruns it.
+export CTS_RC_FILE := $(SETRC_FILE)
+CTS_TEST_CLOCK_SCRIPT := flow/rev2_test_clock.tcl $(firstword $(shell sha256sum flow/rev2_test_clock.tcl))
+$(FLOW_DIR)/cts/$(DESIGN_NAME).odb: private export SETRC_FILE = flow/rev2_test_clock.tcl
+
 # Timed inputs whose pin nets would carry more than this, in pF, get a buffer at the pin
 export PORT_NET_CAP = 0.03
 export PORT_PIN_BUFFER = sg13g2_buf_8
