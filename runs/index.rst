@@ -491,6 +491,16 @@ the runs that decided something follow the table.
      - 0
      - n/a
      - n/a
+   * - rev2-4
+     - b73510b
+     - revision 2 to GDS with each SRAM's ``A_BIST_CLK`` on its ``A_CLK``'s net at the end of the macro branch, the noise cures in 12 rounds (the flow's extraction; the clock check's skew at the slow corner is 0.620 ns, over 0.60)
+     - +0.590
+     - 0.000
+     - +0.106
+     - 0
+     - 0
+     - 31,668 (22,160 synthesized)
+     - 55.16% (53.28% at the floorplan)
 
 Records
 -------
@@ -540,3 +550,4 @@ Records
    rev2-gls-1
    rev2-power-1
    rev2-drc-1
+   rev2-4
