@@ -143,9 +143,11 @@ needs = ["build/rev2/flow/finish/wellfleet_fec.def", "build/rev2/flow/finish/wel
 command = "CHECK_MODES=func=constraints/func.sdc CHECK_CORNERS=slow CHECK_SPEF=build/rev2/flow/finish/wellfleet_fec_slow.spef make rev2-own-clock_tree"
 says = "clk skew"
 
+# Revision 2's decaps join the rails through their Metal1 in the solve, so release 1.0's window of 550 um
+# left the worst rail at 62% of the limit. The rails are cut over 1,050 um instead.
 [[fault]]
 name = "rails_cut_from_straps"
-build = "python3 tests/faults/cut_rail_vias.py build/rev2/flow/finish/wellfleet_fec.def"
+build = "python3 tests/faults/cut_rail_vias.py build/rev2/flow/finish/wellfleet_fec.def 2400 3450"
 needs = ["build/rev2/flow/finish/wellfleet_fec.def"]
 command = "IR_DEF=build/rev2/flow/finish/wellfleet_fec.def tests/faults/ir_results.sh build/faults/power_grid/ir && make rev2-own-power_grid REV2_SIGNOFF_DIR=build/faults/power_grid"
 says = "FAIL: VDD Metal1 at"
