@@ -491,6 +491,16 @@ the runs that decided something follow the table.
      - 0
      - n/a
      - n/a
+   * - rev2-3
+     - 2e64d74 (configuration of b165c3a)
+     - whole sign-off of revision 2, SIGNOFF FAIL on the configuration, two faults and the record; crossings, power and drop passed after the fixes in a partial run
+     - +0.297
+     - 0.000
+     - +0.073
+     - 0
+     - 0
+     - 32,006 (22,146 synthesized)
+     - 55.21% (53.28% at the floorplan)
    * - rev2-4
      - b73510b
      - revision 2 to GDS with each SRAM's ``A_BIST_CLK`` on its ``A_CLK``'s net at the end of the macro branch, the noise cures in 12 rounds (the flow's extraction; the clock check's skew at the slow corner is 0.620 ns, over 0.60)
@@ -547,6 +557,7 @@ Records
    rev2-bench-1
    rev2-1
    rev2-2
+   rev2-3
    rev2-gls-1
    rev2-power-1
    rev2-drc-1
