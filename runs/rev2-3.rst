@@ -259,8 +259,12 @@ the wire length until a run with the routing check records it.
 
 The fault ``macro_accessed_in_scan_test`` and the own check ``shift_power`` need the shift access
 check and the shift simulation's random start of the SRAM read registers, which come with revision
-2's power rules (``rev2_power.mk``). Both ran here with those files copied into the work tree and not
-committed. Without them the shift workload fails on 720 unknown memory output pins in every window.
+2's power rules (``rev2_power.mk``). Both ran here with those files copied into the work tree before
+the rules landed. Without them the shift workload failed on 720 unknown memory output pins in every
+window.
+
+Every figure here belongs to the layout of rev2-2. Run rev2-4 has since moved each SRAM's
+``A_BIST_CLK`` onto the macro branch, so the next whole run judges a new layout.
 
 The kit's extra DRC rules were not run on revision 2's GDS, which a release of over 10,000 cells
 leaves out. The macros' clock pins stand 0.226 ns ahead of the register leaves at the slow corner,
