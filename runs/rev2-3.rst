@@ -244,7 +244,7 @@ Before and after
      - PASS, 28.51 mW, 0.767% worst drop (partial run)
    * - faults
      - FAIL, 9 of 11
-     - 11 of 12 caught in a run of ``--only faults`` (the scan-test fault caught on another line), rails fault caught by its command
+     - 11 of 12 in a run of ``--only faults``; the scan-test fault was caught but printed the macro's enable, which it now expects
    * - record
      - ERROR, no row
      - 17 figures recorded, wire length not yet
