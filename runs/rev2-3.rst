@@ -199,8 +199,8 @@ The shift-mode hold and reset timing of ``make rev2-signoff-checks`` ran on the 
      - PASS
      - six runs, each violation inside an ``rst_n`` window, the hold and both setup faults and both runs without checks failing as they must
    * - shift_power
-     - not finished
-     - calibration within 0.001% of the sign-off's power and 0.63% of its drop, four windows 21.43 to 22.79 mW, the worst window's solve still running
+     - PASS
+     - calibration within 0.001% of the sign-off's power and 0.63% of its drop, four windows 21.43 to 22.79 mW, the worst drop 0.623% (``VDD``) and 0.665% (``VSS``), Metal1 20.6%
    * - shift hold, reset timing
      - PASS
      - shift hold +0.0729 ns at fast, removal +0.2247 ns at fast, recovery +7.8821 ns at slow
