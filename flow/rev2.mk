@@ -21,6 +21,11 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ca
 export RESET_TREE_FANOUT = 8
 export RESET_TREE_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
 
+# The macros' clock lands this far ahead of the registers' mean latency, as on the derivative. With the test
+# clock pins on the macro branch the registers' tree is faster, and with an aim of 0.3 ns the macros landed
+# 0.380 ns ahead at the slow corner and the skew over every leaf came to 0.620 ns (run rev2-4).
+export MACRO_CLOCK_OFFSET = 0.2
+
 # Clock entry
 export CTS_ENTRY_BUFFER = sg13g2_buf_16
 

@@ -81,3 +81,47 @@ typical corner (1.658 ns, 0.389 ns) and the fast corner (1.132 ns, 0.253 ns). Th
 early of their aim at the clock tree, and their margin grew to 0.380 ns on the final extraction, for reasons not
 traced here.
 No sign-off, timed simulation or equivalence run was made on this layout.
+
+Macro clock offset
+------------------
+
+The derivative met the same skew limit by aiming the macro branch 0.2 ns ahead of the registers' mean in
+place of 0.3 ns (``flow/compact.mk``), and revision 2 now does the same (``flow/rev2.mk``). ``make rev2``
+rebuilt the layout from synthesis in 11 minutes. Every one of the 14 SRAMs has ``A_BIST_CLK`` on its
+``A_CLK`` net in the final DEF, and the clock check passes on the flow's own extraction in both modes at
+every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Aim 0.3 ns
+     - Aim 0.2 ns
+   * - Noise cure rounds routed
+     - 12
+     - 11
+   * - Hold buffers at eco
+     - 222
+     - 171
+   * - Final: setup WNS slow, hold WNS fast (ns)
+     - +0.590, +0.106
+     - +0.253, +0.106
+   * - Clock check, slow: insertion, skew (ns)
+     - 2.573, 0.620 (over 0.60)
+     - 2.648, 0.381
+   * - Clock check, typical: insertion, skew (ns)
+     - 1.658, 0.389
+     - 1.721, 0.250
+   * - Clock check, fast: insertion, skew (ns)
+     - 1.132, 0.253
+     - 1.186, 0.187
+   * - Clock check, slow: macros ahead of the register mean (ns)
+     - 0.380
+     - 0.161
+   * - Decap cells, capacitance (typical)
+     - not read
+     - 313,585, 11.00 nF
+
+The lead of 0.161 ns is below the plan's 0.3 ns, and the flow's setup slack fell to +0.253 ns, since the
+SRAM read paths start later. No sign-off, timed simulation or equivalence run was made on this layout, so the
+figures above are the flow's and the clock check's on the flow's extraction.
