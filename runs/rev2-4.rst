@@ -122,6 +122,6 @@ every corner:
      - not read
      - 313,585, 11.00 nF
 
-The lead of 0.161 ns is below the plan's 0.3 ns, and the flow's setup slack fell to +0.253 ns, since the
-SRAM read paths start later. No sign-off, timed simulation or equivalence run was made on this layout, so the
+The lead of 0.161 ns is below the plan's 0.3 ns, and the flow's setup slack fell to +0.253 ns. Its worst
+path was not read. No sign-off, timed simulation or equivalence run was made on this layout, so the
 figures above are the flow's and the clock check's on the flow's extraction.

@@ -3,115 +3,83 @@
 Wellfleet-FEC is the outer receiver of an ISDB-T one-segment tuner. It takes equalized Mode 3 carrier
 cells from the FFT and equalizer block, undoes frequency, time and bit interleaving, decodes the K=7
 convolutional code and the RS(204,188) code, and delivers 188-byte transport packets. It is one flat
-block, `wellfleet_fec`, in IHP SG13G2 at 87.5 MHz, with about 21,100 synthesized standard cells and 14
+block, `wellfleet_fec`, in IHP SG13G2 at 87.5 MHz, with about 22,000 synthesized standard cells and 14
 single-port SRAMs, in two products: the main block's 1.4:1 die and the compact derivative's square one.
 
-![Routed layout of the main block's tape-out, ECO 4](runs/eco4.png)
+![Routed layout of revision 2 of the main block](runs/rev2_routed.png)
 
-**Status: release 1.6, signed off.** Release 1.6 adds decap cells to release 1.4's two layouts as ECO 4
-(`wellfleet_fec-eco4` and `wellfleet_fec-compact-eco4`, the tape-out) and changes no function, logic cell,
-wire, pin or grid shape. Its sign-off code is that of commit a58d95f; later commits change documents only.
-One run of `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of a58d95f with an empty build
-folder (234 minutes, no out-of-memory kill) gave `SIGNOFF PASS` for all eight layouts: `wellfleet_fec`
-(release 1.0), `-eco1` (1.1), `-eco2` (1.2), `-compact` (1.3), `-eco3` and `-compact-eco3` (1.4, whose GDS
-files equal release 1.4's sums) and `-eco4` and `-compact-eco4`. Every own check passed on each layout,
-the kit's extra DRC rules found no marker on either ECO 4 layout, and the hand-off sets of both ECO 4
-layouts were built with their read-backs passing and one GDS for every check (run release-8,
-`runs/release-8.rst`). The decap falls short of the design's own sizing rule on both products (see Open
-items). The release history is in `doc/release_notes.rst`.
+**Status: release 1.6 is signed off; release 2.0 is in development and not signed off.** Release 1.6
+(`wellfleet_fec-eco4` and `wellfleet_fec-compact-eco4`, sign-off code of commit a58d95f, run release-8)
+is the last release that a clean-checkout `make signoff SIGNOFF_FLAGS=--release` signed off. Its figures
+are in `doc/release_notes.rst`. Release 2.0 replaces the main block with revision 2, `wellfleet_fec-rev2`,
+a new netlist on release 1.0's outline, pins, macro placement and grid. It adds a memory test of the 14
+SRAMs through the register port, holds the SRAMs idle in scan test, and builds in the clock entry, the
+reset trees, the crosstalk cures and the decap. The derivative stays at release 1.6's ECO 4. Revision 2's
+figures below come from development runs of the sign-off command and the own checks on the layout of
+commit 904c83c's flow (runs rev2-2, rev2-3, rev2-drc-1, rev2-power-1, rev2-gls-1, rev2-bench-1) and from
+commit f0d7015 for the clock rows. The flow has since put each SRAM's test clock on its `A_CLK` net (run
+rev2-4), which no sign-off run has judged.
 
 ## Targets and results
 
-Every figure is from release-8's runs on `wellfleet_fec-eco4` (the main block) and
-`wellfleet_fec-compact-eco4` (the compact derivative), the tape-out, the sign-off command's unless the
-last column names another source. ECO 4 changes no wire, so the timing figures are ECO 3's.
+Revision 2's column is from those development runs, the derivative's from release-8. The sign-off
+command's power weights each SRAM clock energy by the product of its enables' duties; the rows marked
+"counted" take each macro's counted reads and writes instead (`runs/power-basis-1.rst`).
 
-| Target | Limit | Main block | Compact derivative | Source |
+| Target | Limit | Revision 2 (main block) | Compact derivative, ECO 4 | Source |
 |---|---|---|---|---|
-| Setup, 11.43 ns, slow corner, 5% OCV, 0.35 ns uncertainty | slack >= 0 | +0.434 ns | +0.522 ns | sign-off |
-| Hold, slow and fast corners, both modes, 50 ps uncertainty | slack >= 0 | +0.111 ns | +0.101 ns | sign-off |
-| Register port clock, 20 MHz, asynchronous to the main clock | slack >= 0 | met, crossings clean | met, crossings clean | sign-off |
-| Scan shift mode at 25 MHz | slack >= 0 | setup +17.322 ns, hold +0.111 ns | setup +17.063 ns, hold +0.101 ns | sign-off |
-| Clock gating throughout | gated register banks | 111 clock gates on the main clock | 111 clock gates on the main clock | own check |
-| Clock insertion delay, every corner and sink | <= 3.0 ns | 2.240 ns (slow) | 2.575 ns (slow) | own check |
-| Clock skew, every corner, macro pins included | <= 0.6 ns | 0.522 ns (slow) | 0.505 ns (slow) | own check |
-| Reset tree: fanout, release after the synchronizer's edge (depth reported) | <= 8, <= 3.0 ns | 8, 2.959 ns (slow), 14 deep | 8, 2.144 ns (slow), 7 deep | own check |
-| Recovery and removal, functional mode, slow and fast | slack >= 0 | +7.710 ns, +0.272 ns | +8.623 ns, +0.271 ns | sign-off run, `make reset-timing` |
-| Nets ahead of set or reset pins that the router's noise estimate names | 0 | 0 | 0 | own check |
-| Timed gate-level simulation, slow, typical and fast, with its hold and setup-window faults | pass | pass | pass | own check |
+| Setup, 11.43 ns, slow corner, 5% OCV, 0.35 ns uncertainty | slack >= 0 | +0.297 ns | +0.522 ns | sign-off |
+| Hold, slow and fast corners, both modes, 50 ps uncertainty | slack >= 0 | +0.073 ns | +0.101 ns | sign-off |
+| Scan shift at 25 MHz, eight chains | slack >= 0 | setup +17.830 ns | setup +17.063 ns | sign-off |
+| Clock insertion delay, skew (every corner and sink) | <= 3.0 ns, <= 0.6 ns | 2.648 ns, 0.381 ns (slow, flow's extraction) | 2.575 ns, 0.505 ns (slow) | own check |
+| Reset trees: fanout, release after the synchronizer's edge | <= 8, <= 3.0 ns | 8; data path 2.474 ns, control 2.791 ns (slow) | 8, 2.144 ns (slow) | own check |
+| Nets ahead of set or reset pins named by the noise estimate | 0 | 0 | 0 | own check |
 | Port budgets: cells 4.6 ns, packets 5.7 ns, register port 22 ns | met | met | met | sign-off |
 | Decode rate at N = 32 | <= 4 cycles a bit | 4.0000 | 4.0000 | bench `sustained` |
-| Add-compare-select units | 16 to 64 | 32 | 32 | bench `sustained` |
-| Cell count | estimate 31,000, ceiling 62,000 | 21,107 synthesized | 21,107 synthesized | sign-off |
-| Utilization at floorplan | 53%; derivative 65% | 53.00% (release 1.0 floorplan, kept) | 65.00% (release 1.3 floorplan, kept) | own check |
-| Outline | 1.4:1, <= 10,286,413 um2; derivative 1:1, <= 8,410,000 um2 | 3795.36 x 2710.26 um, 10,286,412 um2 | 2899.68 x 2899.68 um, 8,408,144 um2 | sign-off |
-| Edges: cells west, packets east, register port south, clock southwest, taps north | as given | every pin on its edge, clock 20.2 um from the corner | every pin on its edge, clock 20.2 um from the corner | hand-off read-back |
-| Layers: signals Metal1 to Metal5, grid on Metal5, TopMetal1 and TopMetal2 | as given | no signal wire above Metal5 | no signal wire above Metal5 | sign-off |
-| Static IR drop at peak (2% at 1.25 x peak) | <= 1.6% | 0.74% VDD, 0.79% VSS | 0.83% VDD, 0.96% VSS | sign-off |
-| Static IR drop at 1.25 x peak | <= 2% | 0.93% VDD, 0.99% VSS | 1.03% VDD, 1.20% VSS | own check |
-| Static IR drop at the peak with counted SRAM accesses, and at 1.25 x that peak | <= 1.6%, <= 2% | 0.82% VDD, 0.92% VSS; 1.02% VDD, 1.15% VSS | 0.91% VDD, 1.09% VSS; 1.14% VDD, 1.36% VSS | own check (power basis) |
-| Supply EM, every strap and via, 125 C | < 70% of DC limit | 20.9% at the counted peak (53.5% in the sign-off's files, whose solve bridges the rails) | 12.8% at the counted peak (16.0% in the sign-off's files) | own check (power basis) |
+| Cell count at first synthesis (estimate 31,000) | <= 62,000 | 22,146 | 21,107 | sign-off |
+| Utilization at floorplan | 53%; derivative 65% | 53.28% | 65.00% | own check |
+| Outline | 1.4:1; derivative 1:1 | 3795.36 x 2710.26 um (release 1.0's) | 2899.68 x 2899.68 um | sign-off |
+| Routing, DRC, LVS | clean | 0 violations, clean, clean | 0 violations, clean, clean | sign-off |
+| The kit's extra DRC rules on the final GDS | 0 markers | 862 rules, 0 markers | 862 rules, 0 markers | full DRC |
+| Peak power, sustained workload: sign-off; counted | measured | 28.51 mW; 31.93 mW | 27.35 mW; 30.77 mW | sign-off; power basis |
+| Static IR drop at the counted peak, VDD and VSS | <= 1.6% | 0.81%, 0.98% | 0.91%, 1.09% | power basis |
+| Static IR drop at 1.25 x the counted peak | <= 2% | 1.01%, 1.22% | 1.14%, 1.36% | power basis |
+| Supply EM at the counted peak, worst strap and via | < 70% of DC limit | 19.7%, 3.4% | 12.8%, 3.3% | power basis |
+| Memory test, worst step (counted): power, drop at 1.25 x, EM | <= 2%, < 70% | 37.17 mW; 1.39%, 1.48%; 20.8% | no memory test | own check |
+| Scan shift, worst window (counted): power, drop, EM | <= 1.6%, < 70% | 22.79 mW; 0.65%, 0.74%; 8.4% | 37.34 mW; 0.87%, 1.06%; 12.3% | own check |
+| SRAM accesses in scan shift and capture | 0 | 0 in every window | 5.5 to 6.7 a cycle | own check |
+| Memory test of all 14 SRAMs | passes, reports faults | 435,258 cycles; 41 injected faults found | no memory test | bench |
+| Coverage, lines and branches; mutants, all and control | >= 90%; 26 of 30, 14 of 20 | 99.4%, 99.2%; 29 of 30, 20 of 20 | 99.6%, 99.3%; 29 of 30, 20 of 20 | sign-off |
 | TopMetal2 spacing beside wide lines | >= 5 um | 5.000 um | 5.000 um | own check |
-| Routing, DRC, LVS (decaps included) | clean | 0 violations, clean, clean | 0 violations, clean, clean | sign-off |
-| The kit's extra DRC rules on the tape-out GDS, which the sign-off's DRC and LVS and the hand-off read | 0 markers, one file | 862 rules, 0 markers; one GDS for the full DRC, the sign-off and the hand-off | 862 rules, 0 markers; one GDS for the full DRC, the sign-off and the hand-off | full DRC, `make gds-sums` |
-| Scan, eight chains | full scan | 8 x 733 flops, shift passes | 8 x 733 flops, shift passes | own check |
-| Coverage, lines and branches | >= 90% | 99.6%, 99.3% | 99.6%, 99.3% | sign-off |
-| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
-| Peak power, sustained workload (decap leakage included) | measured | 27.18 mW | 27.35 mW | sign-off |
-| Peak power with each SRAM's counted reads and writes | measured | 30.60 mW | 30.77 mW | own check (power basis) |
-| Power in scan shift at 25 MHz, worst of four patterns, typical corner | measured; grid sized for 33.8 and 34.1 mW | 27.22 mW | 27.73 mW | own check |
-| Static IR drop and supply EM in scan shift | <= 2% a rail, < 70% of DC limit | 0.77% VDD, 0.85% VSS; 30.5% | 0.70% VDD, 0.83% VSS; 13.4% | own check |
-| Scan shift with counted SRAM accesses: power, drop, EM | <= 1.6% and 2% at 1.25 x, < 70% | 36.67 mW; 0.97% VDD, 1.14% VSS; 15.6% | 37.34 mW; 0.87% VDD, 1.06% VSS; 12.3% | own check (power basis) |
-| Decap cells and their capacitance, typical corner | sized by tile | 116,032, 4.01 nF | 85,992, 2.94 nF | ECO 4 layout |
-| Decap shortfall against ten times each tile's switched capacitance | design's own rule | 3.96 nF in 123 tiles | 5.16 nF in 158 tiles | ECO 4 layout |
-| Charge-sharing bound, worst tile of 1 pF or more: functional; shift outside the SRAMs (estimate) | 9.1% where the target is met | 8.2%; 19.2% | 19.9%; 23.2% | ECO 4 layout |
-| Placed cells, utilization with them (decap and fill not counted) | measured | 30,817, 54.88% | 30,939, 67.30% | sign-off |
-| Timing views against the sign-off run, outputs and optimistic inputs, both modes | <= 5 ps | 3.7 ps on outputs (slow) in both modes, 2.7 ps on inputs | 4.1 ps on outputs (slow) in both modes, 3.4 ps on inputs | hand-off read-back |
-| ECO 4: ports, logic, pins, outline, placement, clock tree and every routing layer of ECO 3 kept | unchanged | all kept | all kept | sign-off |
-| ECO 4: cells moved, cells added, nets routed again | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | sign-off |
+| Decap, typical corner | ten times each tile's switched capacitance | 313,906 cells, 11.01 nF, met in every tile | 85,992 cells, 2.94 nF, 5.16 nF short | layout |
 
-Power, drop and the current per tap are in `doc/power_grid.rst`, what chip integration needs in
-`doc/integration.rst`, each release in `doc/release_notes.rst`, and the run history in
-`runs/index.rst`.
+Power, drop, decap and the current per tap are in `doc/power_grid.rst`, what chip integration needs in
+`doc/integration.rst`, the memory test in `doc/interface.rst`, each release in `doc/release_notes.rst`,
+and the run history in `runs/index.rst`.
 
 ## Open items
 
-- ECO 4's decap falls short of the design's own sizing rule, ten times each tile's switched capacitance
-  within one tile: by 3.96 nF in 123 of the main block's tiles and 5.16 nF in 158 of the derivative's,
-  mostly in scan shift, in the spine between SRAM columns and inside the 2048x64 SRAM columns, which have
-  no free site within one tile. The charge-sharing bound is an estimate, and dynamic drop is not
-  analysed (`doc/power_grid.rst`, Decoupling).
-- The sign-off's power weights each SRAM clock energy by the product of the enable pins' duties, so it
-  reads the SRAMs low: with each macro's counted reads and writes the functional peak is 12.6% higher and
-  the worst shift pattern 35% higher (`runs/power-basis-1.rst`). Every limit still holds at the counted
-  peaks, and the own check `power_basis` runs on every tape-out layout.
-- The sign-off's static solve joins every rectangle of a cell's supply pin through one node, so the Metal1
-  fingers of decap and logic cells bridge the rails. Its files put 53.5% of the DC limit on a VDD Metal1
-  rail of ECO 4's west band, where the rail carries 20.0% (20.9% at the counted peak), as on ECO 3, and
-  they read every layout's VSS drop 0.025 to 0.062 points low. `signoff/pending` lists it as a fault of
-  the command, and the project's solve cuts the pins to their rails.
-- The SRAM wrappers tie the macros' BIST ports inactive, so the 14 memories have no test access from the
-  block's ports. In scan shift the SRAMs are accessed at random (5.5 to 6.7 accesses a cycle in the shift
-  workload), so their contents are lost and their outputs are not held for capture.
-- The trial of decaps on every free site gave no marker, so the flow's comment in `flow/route.tcl` that
-  decap cells break the kit's Metal1 spacing rule does not hold for these layouts. It stays, so that
-  releases 1.0 to 1.5 rebuild byte for byte.
-- The Mode 3 table was typed in from an open-source receiver and has not been compared with the
-  standard's printed table, and the delay adjustments behind the frame-start rules were not confirmed
-  against the standard. Both must be settled before tape-out (`doc/integration.rst`).
-- Release 1.2's reset tree releases 41 ps inside its 3.0 ns bound on the sign-off's parasitics.
-- Releases 1.0 to 1.3 keep the nets that the router's noise estimate names ahead of reset pins, which
-  release 1.4 cures. The router gives no estimate for nets ahead of clock pins.
-- Release 1.0's flow times with the kit's cell Liberty (setup about 0.07 ns below the sign-off's), and
-  its testbench does not judge the packets of its sustained run.
-- The setup-window fault of the timed simulation puts the data at the middle of the check's window,
-  not half the setup limit before the edge, because the kit's hold limits are negative and that point
-  lies past the window (`runs/gls-2.rst`). The two DRC runs' checked copies of one GDS are equal only
-  with the dates of their headers blanked, since the command writes the time into them.
-- The shift workload starts every register at a random value, as at power-up, because from unknown
-  starts the first load writes unknown words into the SRAMs. Four patterns of one seed were run.
-- Not checked: the density rules (the block has no metal fill), dynamic drop, glitch power, and the
-  timed simulation on releases 1.0 to 1.3.
+- Release 2.0 has no release run yet. Its sign-off configuration, own checks, faults and job list are
+  in place. The kit's extra DRC rules found no marker on revision 2's GDS, at a peak of 25.0 GB
+  (`runs/rev2-drc-1.rst`), and the sign-off command's own peak on revision 2 is not measured yet.
+- Revision 2's development runs judged a layout on which each SRAM's `A_BIST_CLK` hung on the registers'
+  tree, up to 0.324 ns after its `A_CLK` (`runs/rev2-gls-1.rst`). The flow now joins both pins on one
+  net and aims the macro branch 0.2 ns ahead of the registers, which brought the clock check back within
+  its skew limit (0.381 ns) on the flow's extraction (`runs/rev2-4.rst`). No sign-off run has judged that
+  layout, and the macros now lead by 0.161 ns against the plan's 0.3 ns.
+- The memory test's worst step draws 37.17 mW, 16% above the counted functional peak, partly because the
+  test's data bus toggles the data pins of all nine delay-line SRAMs. The grid holds it.
+- The sign-off's static solve joins the rectangles of a cell's supply pin, so decap fingers bridge the
+  Metal1 rails and its EM files read a west-band rail high (53.5% on ECO 4, 48.8% on revision 2, against
+  about 20% with the pins cut to their rails). `signoff/pending` lists it as a fault of the command.
+- The derivative's decap falls 5.16 nF short of the sizing rule, mostly in scan shift, and its SRAMs have
+  no test access and are accessed at random in scan shift (release 1.6's weaknesses, unchanged).
+- Revision 2's reset-to-output delays are longer than release 1.4's, and the interface's bounds were
+  widened by its own rule (`doc/interface.rst`, Assertion to the outputs).
+- Unchanged from release 1.6: the Mode 3 table's provenance and the frame-start delay adjustments are not
+  confirmed against the standard, release 1.0's bench does not judge the packets of its sustained run,
+  the block has no metal fill or density check, and dynamic drop, glitch power and noise ahead of clock
+  pins are not analysed.
 
 ## Using it
 
@@ -122,33 +90,22 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, vector regeneration, testbench with coverage and mutants, unit benches, ECO 1's patched bench, the configurations of ECO 2, the derivative, both ECO 3s, both ECO 4s and their full DRCs, and both flows through global placement with their checks and equivalence (about 20 minutes) |
-| `make signoff` | Every layout from synthesis to GDS, the sign-off command on each of the eight, the own checks, the shift power and the full DRC on both ECO 4 layouts, as jobs under one memory budget (`SIGNOFF_FLAGS=--release` for the release bars; `make signoff-plan` lists the jobs, `SIGNOFF_ONLY="JOB ..."` runs some); each job's log and peak are in `build/jobs/` |
-| `make handoff` | After `make signoff`: the hand-off sets of both ECO 4 layouts in `build/handoff/` (GDS, LEF, Liberty per mode and corner, SPEF and SDF per corner, netlist, SDC per mode, IR and EM reports, checksums), the views read back, and `make gds-sums` |
-| `make final`, `make eco1`, `make eco2`, `make eco3`, `make eco4` | Release 1.0's layout and the ECOs on it, each to GDS with its picture |
-| `make compact`, `make compact-eco3`, `make compact-eco4` | The compact derivative and its ECOs |
-| `make eco4-trial`, `make compact-eco4-trial` | ECO 4 with decaps on every free site and no spacing query, for the record |
-| `make decap-capacitance` | The decap cells' capacitance and leakage from ngspice, which ECO 4's sizing reads |
-| `make NAME-signoff` | One layout's sign-off and own checks (`main`, `eco1`, `eco2`, `eco3`, `eco4`, `compact`, `compact-eco3`, `compact-eco4`) |
-| `make full-drc-eco4`, `make full-drc-compact-eco4` | The kit's extra DRC rules on an ECO 4 layout's final GDS |
-| `make gds-sums` | ECO 4's GDS sums across the full DRC, the sign-off and the hand-off set, and ECO 3's against release 1.4's |
-| `make gls` | The timed gate-level simulation at the slow, typical and fast corners (`GLS_NETLIST`, `GLS_SDF_DIR`, `GLS_SIGNOFF_DIR`), with `make gls-fault` and `make gls-nochecks`, which must fail |
-| `make shift-workload`, `make shift-power` | The scan shift workload of a netlist and its power and drop (`SHIFT_NETLIST`, `SHIFT_DIR`, `SHIFT_LAYOUT`, `SHIFT_SIGNOFF_DIR`), with `make shift-power-calibration` and `make shift-workload-bad` |
-| `make shift-hold`, `make reset-timing` | Shift-mode hold and crossings, and recovery and removal, from a sign-off run's parasitics |
-| `make proofs` | The formal proof that the surviving traceback mutant changes no output, with a control that must fail |
+| `make ci` | The test command: model, vectors, release 1.0's and revision 2's benches with coverage and mutants side by side, unit benches, every configuration, and the three flows through global placement with their checks and equivalence |
+| `make signoff` | Every layout from synthesis to GDS, the sign-off command on each of the nine, the own checks and revision 2's full DRC, as jobs under one memory budget (`SIGNOFF_FLAGS=--release` for the release bars; `make signoff-plan` lists the jobs) |
+| `make handoff` | After `make signoff`: the hand-off sets of revision 2 and the derivative's ECO 4, their read-backs, and `make gds-sums` |
+| `make rev2`, `make rev2-signoff` | Revision 2's layout to GDS; its sign-off and own checks |
+| `make rev2-bench`, `make rev2-faults`, `make rev2-four-state` | Revision 2's bench runs, the injected SRAM faults and the four-state run |
+| `make final`, `make eco1` to `make eco4`, `make compact`, `make compact-eco3`, `make compact-eco4` | The release 1.x layouts |
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module a file |
-| `tb/` | The top-level testbench |
-| `tests/` | Unit benches, the vectors in `tests/cases/`, the four-state, scan, timed gate-level and shift benches, formal proofs, and the faults that sign-off plants |
-| `eco/` | ECO 1's patch: the standard's table in the model, the generated lookup and the changed tests |
-| `model/` | The bit-accurate reference transmitter and receiver |
-| `constraints/` | SDC by mode |
-| `flow/` | The layout flow, one Tcl script a stage, the hand-off scripts and the job runner of `make signoff` |
+| `rtl/`, `rtl/rev2/` | SystemVerilog, one module a file; revision 2's files beside release 1.x's (`design_rev2.json`) |
+| `tb/`, `tb/rev2/` | The top-level testbenches |
+| `tests/` | Unit benches, vectors, four-state, scan, timed, shift, power and fault benches, formal proofs |
+| `eco/`, `model/` | ECO 1's patch; the bit-accurate reference transmitter and receiver |
+| `constraints/`, `flow/` | SDC by mode; the layout flow, hand-off scripts and the job runner |
 | `tools/` | Everything that names the tools, with their versions |
-| `signoff/` | Sign-off configurations, locked limits, release 1.4's GDS sums and the own checks |
-| `doc/` | Specification, interface, broadcast functions, integration, power grid, verification, design review, release notes |
-| `runs/` | The run table, a record of each run that decided something, and the recorded sign-off figures |
+| `signoff/` | Sign-off configurations, locked limits, recorded GDS sums and the own checks |
+| `doc/`, `runs/` | Specification, interface, integration, power grid, verification, design review, release notes; the run table and records |
