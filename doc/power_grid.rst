@@ -377,3 +377,60 @@ at peak, 2% at 1.25 times and 70% of the DC limit.
 A tile whose decap meets its target has a bound of 9.1% (one part in eleven). The SRAM columns' bound
 of 100% only says that the shift charge of those macros must come from their own capacitance and the
 grid. Dynamic drop is not analysed, since no tool on this machine solves it.
+
+Revision 2 (release 2.0)
+------------------------
+
+Revision 2 of the main block keeps release 1.0's grid, taps and straps, so the sizing above holds for it.
+Its power and drop were measured on the layout of commit 904c83c's flow, on the sign-off command's parasitics
+(``runs/rev2-power-1.rst``). The sign-off basis weights each SRAM clock energy by its enables' duties, and the
+counted basis takes each macro's reads and writes in the same window, solved with every cell's supply pins
+cut to their rails (:ref:`power basis <power-basis-rev2>` below).
+
+.. _power-basis-rev2:
+
+.. list-table:: Revision 2, typical corner
+   :header-rows: 1
+
+   * - Workload
+     - Power (mW)
+     - ``VDD`` drop, at 1.25 times
+     - ``VSS`` drop, at 1.25 times
+     - Worst strap, via
+   * - Sustained run's peak, sign-off basis
+     - 28.51
+     - 0.735%, 0.918%
+     - 0.767%, 0.958%
+     - 48.8% (rail bridged in the solve), 5.0%
+   * - Sustained run's peak, counted
+     - 31.93
+     - 0.811%, 1.014%
+     - 0.977%, 1.222%
+     - 19.7%, 3.4%
+   * - Scan shift at 25 MHz, worst window, counted
+     - 22.79
+     - 0.649%, 0.811%
+     - 0.744%, 0.930%
+     - 8.4%, 2.1%
+   * - Memory test, worst step, counted
+     - 37.17
+     - 1.109%, 1.387%
+     - 1.187%, 1.484%
+     - 20.8%, 3.4%
+
+The memory test's worst step (step 11 on ``u_time_deint.u_line_ram6``: 10.71 mW in the macro under test
+and 26.46 mW in the rest of the block) is the block's largest load, 16% above the counted functional peak.
+Part of it is the test's data bus, which toggles the data pins of all nine delay-line SRAMs each cycle
+although only one is enabled (4.2 to 8.5 mW from the Liberty's input-pin energy). Its drop at 1.25 times
+stays within 2%, and the grid needs no resizing: the worst rail would reach 2% at about 65 mW with the
+functional distribution.
+
+In scan test no SRAM is enabled, so the shift workload's worst window falls from 27.22 mW on ECO 4 to
+22.79 mW. The decaps fill every free site, 313,906 cells of 11.01 nF on the layout above (313,585 cells,
+11.00 nF, on the layout of run rev2-4), with 0.25 mW of leakage. Shared out to the tiles within one tile of
+each, they meet ten times every tile's functional and shift switched capacitance. In shift 45 of the 61 tiles
+that switch 1 pF or more stay within the 9.1% charge-sharing bound, and the worst, tile 10,6, reaches 24.3%.
+The SRAMs' own switched charge, 105.2 pF at the functional peak and 80.6 pF in shift, enters through their
+Metal4 pins under the straps and is left out of the tiles.
+
+The current per tap of revision 2 comes with its hand-off set, which the release run builds.
