@@ -385,9 +385,7 @@ Revision 2 of the main block keeps release 1.0's grid, taps and straps, so the s
 Its power and drop were measured on the layout of commit 904c83c's flow, on the sign-off command's parasitics
 (``runs/rev2-power-1.rst``). The sign-off basis weights each SRAM clock energy by its enables' duties, and the
 counted basis takes each macro's reads and writes in the same window, solved with every cell's supply pins
-cut to their rails (:ref:`power basis <power-basis-rev2>` below).
-
-.. _power-basis-rev2:
+cut to their rails.
 
 .. list-table:: Revision 2, typical corner
    :header-rows: 1
@@ -428,7 +426,7 @@ functional distribution.
 In scan test no SRAM is enabled, so the shift workload's worst window falls from 27.22 mW on ECO 4 to
 22.79 mW. The decaps fill every free site, 313,906 cells of 11.01 nF on the layout above (313,585 cells,
 11.00 nF, on the layout of run rev2-4), with 0.25 mW of leakage. Shared out to the tiles within one tile of
-each, they meet ten times every tile's functional and shift switched capacitance. In shift 45 of the 61 tiles
+each, they meet ten times every tile's functional switched capacitance. In shift 45 of the 61 tiles
 that switch 1 pF or more stay within the 9.1% charge-sharing bound, and the worst, tile 10,6, reaches 24.3%.
 The SRAMs' own switched charge, 105.2 pF at the functional peak and 80.6 pF in shift, enters through their
 Metal4 pins under the straps and is left out of the tiles.
