@@ -343,12 +343,12 @@ Registers are 16 bits wide. Bits that are not listed read 0.
      - PACKETS
      - RO
      - 0x0000
-     - Packets delivered, counted when the last byte is taken. Wraps.
+     - Packets delivered, counted in the ``clk`` cycle after the last byte is taken. Wraps.
    * - 0x05
      - ERRORED
      - RO
      - 0x0000
-     - Packets delivered with ``pkt_error``. Wraps.
+     - Packets delivered with ``pkt_error``, counted with PACKETS. Wraps.
    * - 0x06
      - CORRECTED
      - RO
