@@ -333,7 +333,8 @@ Registers are 16 bits wide. Bits that are not listed read 0.
      - RO
      - 0x0000
      - Bit 0 CONFIG pending, bit 1 delay lines filling, bit 2 byte lock, bit 3 read pass active, bit 4 Viterbi
-       decoder busy, bit 5 RS decoder busy, bit 6 input burst in progress. Sampled in the access cycle.
+       decoder busy, bit 5 RS decoder busy, bit 6 input burst in progress. Sampled in the access cycle. Bits 4
+       and 5 can stay set after the input stops, while a decoder holds the tail of the input.
    * - 0x03
      - ACS_UNITS
      - RO
