@@ -464,11 +464,12 @@ either reset is asserted.
      - The whole ``clk`` domain: the data path, CONFIG to 0x0000 (QPSK, rate 1/2, I = 0), the pending value,
        STATUS and the counters. A packet that was being delivered is cut off. In the ``cfg_clk`` domain it
        clears only the acknowledge side, so ``cfg_ack`` falls.
-     - If ``cfg_req`` is still high when ``rst_n`` ends, the transfer is carried out after the reset, once, and
-       then acknowledged, even if you had already seen ``cfg_ack`` before the reset. A read returns the value
-       after reset. A transfer that you saw acknowledged and released before ``rst_n`` ended took effect, and the
-       reset then cleared that effect. A request that you raise while ``rst_n`` is asserted waits and is
-       carried out after it.
+     - If ``cfg_req`` is still high at the first ``cfg_clk`` edge after ``rst_n`` rises, the transfer is
+       carried out after the reset, once, and then acknowledged, even if you had already seen ``cfg_ack`` before
+       the reset. A read returns the value after reset. A request that this edge samples low may or may not be
+       carried out, and is not acknowledged. A transfer that you saw acknowledged and released before that edge
+       took effect, and the reset then cleared that effect. A request that you raise while ``rst_n`` is asserted
+       waits and is carried out after it.
    * - ``cfg_rst_n`` alone
      - The ``cfg_clk`` domain, so the request is dropped and ``cfg_ack`` falls. In the ``clk`` domain no new
        register access starts while the reset is seen there. CONFIG, the counters and the data path are not
