@@ -336,9 +336,10 @@ The receiver carries one frame flag per symbol and passes it as follows:
    * - ``u_descrambler``
      - reloads the generator at the flagged byte
 
-A stimulus that starts from reset must place its frame marks on the input symbols numbered ``95 I``
-modulo 204 (counted from 0), so that the first read pass after the fill is the first symbol of a
-frame. Bits that reach the byte deinterleaver before its first mark are discarded.
+The first frame mark after a reset or restart may fall on any input symbol. A mark on input symbol
+``95 I`` modulo 204 (counted from 0) makes the first read pass after the fill the first symbol of a
+frame, so no decoded bit is discarded. Bits that reach the byte deinterleaver before its first mark
+are discarded.
 
 Reference model and test vectors
 --------------------------------
