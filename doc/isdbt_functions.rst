@@ -234,6 +234,26 @@ bits leave in the order shown. The depuncturer puts an erasure where a bit was r
 A step goes to the decoder once its last transmitted bit has arrived, so a step that is incomplete at
 the end of the input stays in the depuncturer.
 
+Viterbi decoding
+----------------
+
+The decoder keeps a path metric for each of the 64 states of the code, whose bit 5 is the newest
+input bit. A soft bit ``s`` (-7 to +7, 0 for an erasure) costs ``7 - s`` against an expected 1 and
+``7 + s`` against an expected 0. The branch metric of a step is the sum of the costs of its ``X`` and
+``Y`` bits, so an erased bit adds 7 to every branch.
+
+Every path metric is 0 after a reset or restart. Each state takes the smaller of the two sums of
+predecessor metric and branch metric that enter it. On a tie it takes the predecessor whose bit 0 is
+0, and that bit 0 is the state's decision. The metrics are held modulo 512 and never normalized.
+Two sums that are compared differ by at most 196, so the sign of their difference modulo 512 orders
+them as the unbounded sums would.
+
+The decisions are traced back in blocks of 64 steps. Once block ``b + 2`` has been decided, the
+traceback starts in state 0 at its last step and walks back 128 steps to the end of block ``b``. The
+64 states that it then passes in block ``b`` give the decoded bits (bit 5 of each), which leave
+oldest first. The last two blocks before the input stops therefore stay in the decoder until more
+steps arrive.
+
 Byte interleaving
 -----------------
 

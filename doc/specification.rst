@@ -183,7 +183,7 @@ survivor memory is exactly full. A 64-bit LIFO in flip-flops restores the bit
 order. The path metrics of all 64 states are exchanged across the units
 through the trellis shuffle, and the metric recursion closes in one cycle.
 The decision rules, which the reference model follows bit for bit, are in
-:doc:`isdbt_functions`.
+:doc:`isdbt_functions` (Viterbi decoding).
 
 N is a parameter of the top (``ACS_UNITS``). It is set to 16 or 32, whichever
 brings the synthesized cell count nearer 31,000. Between 16 and 32 a step
