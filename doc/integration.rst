@@ -244,8 +244,9 @@ SRAMs. Write TEST_CONTROL with START set, wait, and read TEST_STATUS until DONE 
      - 5,126
      - 58.6 us
 
-A failing test reports the first failing macro and word. The test accesses one macro a cycle, so its
-power stays below the sustained workload's peak (:doc:`power_grid`, Memory test).
+A failing test reports the first failing macro and word. Its worst step draws 37.17 mW, 16% above the
+counted functional peak of 31.93 mW and within the grid's design point of 1.25 times that peak
+(:doc:`power_grid`, Memory test). It sets the drop that the chip must budget against (see Supply).
 
 Views
 -----
@@ -429,9 +430,10 @@ ports' hold slack at that budget is at least +0.11 ns at the fast corner.
 Supply
 ------
 
-Each rail enters at five TopMetal2 taps on the north edge, 20 um wide, at y = 2705.26 um.
-Connect all ten to the chip's core supply. The currents are those of the sustained workload's
-peak burst (27.09 mW), from release-4's grid check.
+Each rail enters at five TopMetal2 taps on the north edge, 20 um wide, at y = 2705.26 um, on every
+release of the main block. Connect all ten to the chip's core supply. The table gives release 1.2's
+tap currents at the sustained workload's peak burst (27.09 mW), from release-4's grid check. Release
+1.6's are within 0.08 mA of them. Revision 2's tap currents are not measured yet.
 
 .. list-table::
    :header-rows: 1
@@ -449,9 +451,30 @@ peak burst (27.09 mW), from release-4's grid check.
      - 3.27, 3.00, 3.15, 6.46, 6.70
      - 4.09, 3.75, 3.94, 8.08, 8.37
 
-The block's own static drop at 1.25 times peak is 0.95% on VDD and 1.01% on VSS, of the 2% that
-the specification gives. The drops of the block and of the chip's path to the taps add, so the
-chip must keep its own share within the rest.
+The drops of the block and of the chip's path to the taps add, and together they must stay within the
+2% that the specification gives. The block's own static drop is below. On revision 2 the memory test's
+step sets the largest drop, so the chip's own drop must stay within 0.613% on ``VDD`` and 0.516% on
+``VSS`` there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release and run
+     - Load
+     - ``VDD``
+     - ``VSS``
+   * - Release 1.2, release-4
+     - 1.25 times the sustained peak (27.09 mW)
+     - 0.95%
+     - 1.01%
+   * - Revision 2, rev2-power-1
+     - 1.25 times the counted sustained peak (31.93 mW)
+     - 1.014%
+     - 1.222%
+   * - Revision 2, rev2-power-1
+     - 1.25 times the memory test's worst step (37.17 mW)
+     - 1.387%
+     - 1.484%
 
 Reset and configuration
 -----------------------
@@ -469,14 +492,17 @@ clears ``CONFIG``, so write it again after every ``rst_n``. At I = 4 the delay l
 Scan
 ----
 
-Full scan runs in eight chains of 733 flip-flops, from ``scan_in[k]`` to ``scan_out[k]``. Set
+Full scan runs in eight chains of 733 flip-flops on releases 1.0 to 1.6, and in chains of 772 and 773
+(6,178 scan flip-flops) on revision 2, from ``scan_in[k]`` to ``scan_out[k]``. Set
 ``test_mode`` to 1, which bypasses the reset synchronizers, and ``scan_en`` to 1 to shift, with
 both clocks at 25 MHz in phase and both resets held high. Chain 7 ends with the 41 ``cfg_clk``
 flip-flops behind a lockup latch, so shift it with both clocks running. Hold ``test_mode`` and
 ``scan_en`` at 0 in functional operation.
 
-In shift every clock gate is open and the SRAMs are accessed at random, about five to seven accesses a
-cycle across the 14 macros. At 25 MHz the block draws 27.1 mW (27.7 mW on the derivative) at the typical corner in its worst
+In shift every clock gate is open. On revision 2 ``test_mode`` holds every SRAM idle, and the worst
+shift window draws 22.79 mW at 25 MHz, with a static drop of 0.623% on ``VDD`` and 0.665% on ``VSS``
+(rev2-power-1). On releases 1.0 to 1.6 the SRAMs are accessed at random in shift, about five to seven
+accesses a cycle across the 14 macros. At 25 MHz such a block draws 27.1 mW (27.7 mW on the derivative) at the typical corner in its worst
 pattern, below the grid's design point of 33.8 mW (34.1 mW on the derivative), and the block's own
 static drop is at most 0.86% on ``VSS`` (0.81% on the derivative) (:doc:`power_grid`, Scan shift). The drop would reach 2% at a shift
 clock of about 58 MHz on the main block and 61.5 MHz on the derivative, so do not shift faster than
