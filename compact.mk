@@ -17,19 +17,10 @@ compact:
 # Sign-off of the derivative's layout, and the project's own checks on it
 $(eval $(call signoff_parts,compact,$(COMPACT_CONFIG),$(COMPACT_SIGNOFF_DIR),$(COMPACT_LAYOUT),$(COMPACT_DIR),compact))
 
-# An own check that fails is open, not failed, while signoff/pending lists it under its name
+# A failed own check stands failed unless each item that it lists is on a pending row, within its figure
 compact-own-checks:
-	@status=0; \
-	for check in $(COMPACT_OWN_CHECKS); do \
-	  echo "compact own-checks: $$check"; \
-	  if $(MAKE) --no-print-directory compact-own-$$check > build/compact_own_$$check.log 2>&1; then \
-	    echo "compact own-checks: $$check PASS"; \
-	  elif grep -q "^compact-$$check[[:space:]]" signoff/pending 2>/dev/null; then \
-	    tail -3 build/compact_own_$$check.log; echo "compact own-checks: $$check OPEN (listed in signoff/pending)"; \
-	  else \
-	    tail -10 build/compact_own_$$check.log; echo "compact own-checks: $$check FAIL"; status=1; \
-	  fi; \
-	done; exit $$status
+	@python3 flow/own_checks.py --set compact --label "compact own-checks" --target compact-own- --log build/compact_own_ \
+	  --make "$(MAKE)" $(COMPACT_OWN_CHECKS)
 
 # Utilization on the first synthesized netlist, before scan, over the floorplan's core, and the ratio on the die
 compact-own-utilization:

@@ -127,19 +127,10 @@ ECO1_OWN_CHECKS = clock_tree power_grid tm2_spacing four_state scan_shift
 # The shift mode's worst hold paths at each corner go into the run's record
 $(eval $(call signoff_parts,eco1,$(ECO1_CONFIG),$(ECO1_SIGNOFF_DIR),$(ECO1_LAYOUT),$(ECO1_DIR),eco1))
 
-# An own check that fails is open, not failed, while signoff/pending lists it under its name
+# A failed own check stands failed unless each item that it lists is on a pending row, within its figure
 eco1-own-checks:
-	@status=0; \
-	for check in $(ECO1_OWN_CHECKS); do \
-	  echo "eco1 own-checks: $$check"; \
-	  if $(MAKE) --no-print-directory eco1-own-$$check > build/eco1_own_$$check.log 2>&1; then \
-	    echo "eco1 own-checks: $$check PASS"; \
-	  elif grep -q "^eco1-$$check[[:space:]]" signoff/pending 2>/dev/null; then \
-	    tail -3 build/eco1_own_$$check.log; echo "eco1 own-checks: $$check OPEN (listed in signoff/pending)"; \
-	  else \
-	    tail -10 build/eco1_own_$$check.log; echo "eco1 own-checks: $$check FAIL"; status=1; \
-	  fi; \
-	done; exit $$status
+	@python3 flow/own_checks.py --set eco1 --label "eco1 own-checks" --target eco1-own- --log build/eco1_own_ \
+	  --make "$(MAKE)" $(ECO1_OWN_CHECKS)
 
 eco1-own-clock_tree:
 	CHECK_DEF=$(ECO1_LAYOUT)/$(DESIGN_NAME).def CHECK_SPEF=$(ECO1_SIGNOFF_DIR)/parasitics/%s.spef \

@@ -80,19 +80,10 @@ ECO2_OWN_CHECKS = clock_tree power_grid tm2_spacing four_state scan_shift reset_
 
 $(eval $(call signoff_parts,eco2,$(ECO2_CONFIG),$(ECO2_SIGNOFF_DIR),$(ECO2_LAYOUT),$(ECO2_DIR),eco2))
 
-# An own check that fails is open, not failed, while signoff/pending lists it under its name
+# A failed own check stands failed unless each item that it lists is on a pending row, within its figure
 eco2-own-checks:
-	@status=0; \
-	for check in $(ECO2_OWN_CHECKS); do \
-	  echo "eco2 own-checks: $$check"; \
-	  if $(MAKE) --no-print-directory eco2-own-$$check > build/eco2_own_$$check.log 2>&1; then \
-	    echo "eco2 own-checks: $$check PASS"; \
-	  elif grep -q "^eco2-$$check[[:space:]]" signoff/pending 2>/dev/null; then \
-	    tail -3 build/eco2_own_$$check.log; echo "eco2 own-checks: $$check OPEN (listed in signoff/pending)"; \
-	  else \
-	    tail -10 build/eco2_own_$$check.log; echo "eco2 own-checks: $$check FAIL"; status=1; \
-	  fi; \
-	done; exit $$status
+	@python3 flow/own_checks.py --set eco2 --label "eco2 own-checks" --target eco2-own- --log build/eco2_own_ \
+	  --make "$(MAKE)" $(ECO2_OWN_CHECKS)
 
 eco2-own-clock_tree:
 	CHECK_DEF=$(ECO2_LAYOUT)/$(DESIGN_NAME).def CHECK_SPEF=$${CHECK_SPEF-$(ECO2_SIGNOFF_DIR)/parasitics/%s.spef} \

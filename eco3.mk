@@ -162,20 +162,11 @@ ECO3_OWN_CHECKS = clock_tree power_grid tm2_spacing four_state scan_shift reset_
 $(eval $(call signoff_parts,eco3,$(ECO3_CONFIG),$(ECO3_SIGNOFF_DIR),$(ECO3_LAYOUT),$(ECO3_DIR),eco3))
 $(eval $(call signoff_parts,compact-eco3,$(COMPACT_ECO3_CONFIG),$(COMPACT_ECO3_SIGNOFF_DIR),$(COMPACT_ECO3_LAYOUT),$(COMPACT_ECO3_DIR),compact-eco3))
 
-# An own check that fails is open, not failed, while signoff/pending lists it under its name
+# A failed own check stands failed unless each item that it lists is on a pending row, within its figure
 define eco3_own_checks
 $(1)-own-checks:
-	@status=0; \
-	for check in $$(ECO3_OWN_CHECKS); do \
-	  echo "$(1) own-checks: $$$$check"; \
-	  if $$(MAKE) --no-print-directory $(1)-own-$$$$check > build/$(subst -,_,$(1))_own_$$$$check.log 2>&1; then \
-	    echo "$(1) own-checks: $$$$check PASS"; \
-	  elif grep -q "^$(1)-$$$$check[[:space:]]" signoff/pending 2>/dev/null; then \
-	    tail -3 build/$(subst -,_,$(1))_own_$$$$check.log; echo "$(1) own-checks: $$$$check OPEN (listed in signoff/pending)"; \
-	  else \
-	    tail -10 build/$(subst -,_,$(1))_own_$$$$check.log; echo "$(1) own-checks: $$$$check FAIL"; status=1; \
-	  fi; \
-	done; exit $$$$status
+	@python3 flow/own_checks.py --set $(1) --label "$(1) own-checks" --target $(1)-own- --log build/$(subst -,_,$(1))_own_ \
+	  --make "$$(MAKE)" $$(ECO3_OWN_CHECKS)
 
 $(1)-own-clock_tree:
 	CHECK_DEF=$(2)/$$(DESIGN_NAME).def CHECK_SPEF=$$$${CHECK_SPEF-$(3)/parasitics/%s.spef} \

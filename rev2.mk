@@ -36,19 +36,10 @@ REV2_SYNCHRONIZERS = u_clk_reset_sync u_control_reset_sync
 
 $(eval $(call signoff_parts,rev2,$(REV2_CONFIG),$(REV2_SIGNOFF_DIR),$(REV2_LAYOUT),$(REV2_DIR),rev2))
 
-# An own check that fails is open, not failed, while signoff/pending lists it under its name
+# A failed own check stands failed unless each item that it lists is on a pending row, within its figure
 rev2-own-checks:
-	@status=0; \
-	for check in $(REV2_OWN_CHECKS); do \
-	  echo "rev2 own-checks: $$check"; \
-	  if $(MAKE) --no-print-directory rev2-own-$$check > build/rev2_own_$$check.log 2>&1; then \
-	    echo "rev2 own-checks: $$check PASS"; \
-	  elif grep -q "^rev2-$$check[[:space:]]" signoff/pending 2>/dev/null; then \
-	    tail -3 build/rev2_own_$$check.log; echo "rev2 own-checks: $$check OPEN (listed in signoff/pending)"; \
-	  else \
-	    tail -10 build/rev2_own_$$check.log; echo "rev2 own-checks: $$check FAIL"; status=1; \
-	  fi; \
-	done; exit $$status
+	@python3 flow/own_checks.py --set rev2 --label "rev2 own-checks" --target rev2-own- --log build/rev2_own_ \
+	  --make "$(MAKE)" $(REV2_OWN_CHECKS)
 
 # Utilization of the first synthesized netlist over the floorplan's core, and the outline's ratio
 rev2-own-utilization:

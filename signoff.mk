@@ -55,20 +55,11 @@ extra-drc: $(FLOW_DIR)/$(EXTRA_DRC_STAGE)/$(DESIGN_NAME).gds
 	@echo "extra-drc: the kit's extra rules on $(EXTRA_DRC_DIR)/layout/$(DESIGN_NAME).gds"
 	@$(SIGNOFF) run $(EXTRA_DRC_CONFIG) --only drc -D layout=$(EXTRA_DRC_DIR)/layout --out $(EXTRA_DRC_DIR)/run
 
-# An own check that fails is open, not failed, while signoff/pending lists it under its name
+# A failed own check stands failed unless each item that it lists is on a pending row, within its figure
 main-own-checks: own-checks
 own-checks:
-	@status=0; \
-	for check in $(OWN_CHECKS); do \
-	  echo "own-checks: $$check"; \
-	  if $(MAKE) --no-print-directory own-$$check > build/own_$$check.log 2>&1; then \
-	    echo "own-checks: $$check PASS"; \
-	  elif grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then \
-	    tail -3 build/own_$$check.log; echo "own-checks: $$check OPEN (listed in signoff/pending)"; \
-	  else \
-	    tail -10 build/own_$$check.log; echo "own-checks: $$check FAIL"; status=1; \
-	  fi; \
-	done; exit $$status
+	@python3 flow/own_checks.py --set main --label "own-checks" --target own- --log build/own_ \
+	  --make "$(MAKE)" $(OWN_CHECKS)
 
 own-utilization:
 	python3 signoff/checks/utilization.py --netlist $(FLOW_DIR)/synth/$(DESIGN_NAME).v --def $(FLOW_DIR)/floorplan/$(DESIGN_NAME).def

@@ -2,6 +2,7 @@
 
 import argparse
 import os
+import re
 import signal
 import subprocess
 import sys
@@ -17,6 +18,7 @@ CGROUP_FILES = [
 OOM_FILES = ["/sys/fs/cgroup/memory.events", "/sys/fs/cgroup/memory/memory.oom_control"]
 VERDICT_WORDS = ("SIGNOFF PASS", "SIGNOFF FAIL", "SIGNOFF OPEN", "SIGNOFF PARTIAL", "SIGNOFF ERROR",
                  "own-checks:", ": PASS", ": FAIL")
+OPEN_ROW = re.compile(r" own-checks: \S+ OPEN under row (\S+)$")
 
 
 class Failure(Exception):
@@ -172,6 +174,21 @@ def summary_lines(log_dir, job):
             if any(word in line for word in VERDICT_WORDS)][-12:]
 
 
+def open_items(log_dir, job):
+    """What a job left open: the sign-off command's open verdict and the pending rows that excused an own check."""
+    path = os.path.join(log_dir, f"{job.name}.log")
+    if not os.path.isfile(path):
+        return []
+    found = []
+    for line in open(path, errors="replace"):
+        row = OPEN_ROW.search(line.rstrip())
+        if row:
+            found.append(row.group(1))
+        elif line.startswith("SIGNOFF OPEN"):
+            found.append(f"{job.name} (SIGNOFF OPEN)")
+    return found
+
+
 def run(jobs, args):
     make = args.make.split()
     log_dir = args.log_dir
@@ -255,17 +272,29 @@ def run(jobs, args):
             code = "" if job.code is None else job.code
             table.write(f"{job.name}\t{code}\t{minutes:.1f}\t{job.measured / GIB:.2f}\t{job.resident / GIB:.2f}\t{job.peak / GIB:.2f}\t{job.note}\n")
     status = 0
+    passed = 0
+    left_open = []
     for job in jobs:
         for line in summary_lines(log_dir, job):
             print(f"{job.name}: {line}")
+        found = open_items(log_dir, job)
+        left_open += found
         if job.code != 0:
             status = 1
             say(f"{job.name}: FAIL ({job.note or f'exit code {job.code}'}), log {log_dir}/{job.name}.log")
+        elif found:
+            status = 1
+            say(f"{job.name}: OPEN ({', '.join(found)}), log {log_dir}/{job.name}.log")
+        else:
+            passed += 1
     if any(kills_after[key] > kills_before.get(key, 0) for key in kills_after):
         status = 1
         say("FAIL: the kernel killed a process for memory during the run, so this is no release run")
-    say(f"{'PASS' if status == 0 else 'FAIL'}: {sum(job.code == 0 for job in jobs)} of {len(jobs)} jobs passed, "
-        f"table in {log_dir}/summary.tsv")
+    say(f"{'PASS' if status == 0 else 'FAIL'}: {passed} of {len(jobs)} jobs passed, table in {log_dir}/summary.tsv")
+    if status == 0:
+        say("partial run, so not signed off" if args.only else "signed off")
+    else:
+        say("not signed off" + (f", open rows: {', '.join(left_open)}" if left_open else ""))
     return status
 
 
@@ -290,6 +319,7 @@ def main():
         return run(jobs, args)
     except Failure as error:
         say(f"FAIL: {error}")
+        say("not signed off")
         return 1
 
 

@@ -74,6 +74,10 @@ def inside(point, box):
     return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
 
 
+def box_key(box, units):
+    return ",".join(f"{value / units:.3f}" for value in box)
+
+
 def box_distance(point, box):
     return math.hypot(max(box[0] - point[0], 0, point[0] - box[2]), max(box[1] - point[1], 0, point[1] - box[3]))
 
@@ -206,6 +210,8 @@ def main():
     tap_table.write(f"net\tlayer\tx_um\ty_um\tcurrent_peak_ma\tcurrent_{args.scale:g}_ma\n")
     drop_lines = []
     misses = []
+    items = []
+    other_misses = 0
     rail_totals = {}
 
     for net in nets:
@@ -311,6 +317,8 @@ def main():
             table.write(f"{name}\t{kinds[number]}\t{layer}\t" + "\t".join(f"{value / units:.3f}" for value in box)
                         + f"\t{wide:.3f}\t{density * wide:.4f}\t{limits[layer][1] * wide:.4f}"
                         + f"\t{share:.2f}\t{share * args.scale:.2f}\n")
+            if share > args.share:
+                items.append((f"{name}/{layer}/{box_key(box, units)}", share))
             if share > worst.get(layer, (-1,))[0]:
                 worst[layer] = (share, box, f"{density:.3f} mA/um")
         for number, (layer, box, cuts) in enumerate(vias):
@@ -321,6 +329,8 @@ def main():
             table.write(f"{name}\tvia\t{layer}\t" + "\t".join(f"{value / units:.3f}" for value in box)
                         + f"\t{cuts}\t{via_current.get(number, 0.0):.4f}\t{limits[layer][1] * cuts:.4f}"
                         + f"\t{share:.2f}\t{share * args.scale:.2f}\n")
+            if share > args.share:
+                items.append((f"{name}/{layer}/{box_key(box, units)}", share))
             if share > worst.get(layer, (-1,))[0]:
                 worst[layer] = (share, box, f"{per_cut:.3f} mA a cut in {cuts}")
         for layer in sorted(worst, key=lambda layer: layer_levels.get(layer, 0)):
@@ -354,6 +364,7 @@ def main():
         say(f"{name}: {len(net_taps)} taps, {1e3 * total:.3f} mA in all at peak")
         if len(net_taps) != args.taps:
             misses.append(f"{name} has {len(net_taps)} taps, not {args.taps}")
+            other_misses += 1
 
         # Report the static drop
         volts = args.supply if net.getSigType() == "POWER" else 0.0
@@ -379,8 +390,14 @@ def main():
     if len(values) < 2 or apart > args.balance:
         misses.append(f"the taps of the rails do not carry the same current ({apart:.2f}% apart, at most "
                       f"{args.balance:g}%), so a tap is not where the solver fed its net")
+        other_misses += 1
     say(f"reports in {args.out}: em.tsv, taps.tsv, ir_drop.txt")
+
+    # Name every strap and via over the limit, so that a pending row can excuse one by its place
     if misses:
+        for key, share in items:
+            say(f"FAIL item {key} {share:.1f}%")
+        say(f"result: FAIL, {len(items)} items over {args.share:g}%, {other_misses} other misses")
         raise Miss("; ".join(misses))
     say("PASS")
 

@@ -72,6 +72,8 @@ GRID_LINES = [
     r"reports in \S+: .*",
     r"PASS",
     r"FAIL: (?P<fail>.*)",
+    rf"FAIL item (?P<item>\S+) (?P<item_share>{NUMBER})%",
+    r"result: FAIL, (?P<items>\d+) items over [0-9.]+%, (?P<others>\d+) other misses",
 ]
 
 
@@ -273,7 +275,7 @@ def grid_current(args, solve_dir, supply, out):
     say(f"grid current: running signoff/checks/power_grid_current.py, log {log}")
     with open(log, "w") as stream:
         status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT).returncode
-    shares, totals, verdict = [], {}, None
+    shares, totals, verdict, items, result = [], {}, None, [], None
     for number, line in enumerate(open(log, errors="replace").read().splitlines(), 1):
         if not line.startswith("power_grid_current: "):
             if any(re.fullmatch(pattern, line) for pattern in BANNER_LINES):
@@ -290,15 +292,21 @@ def grid_current(args, solve_dir, supply, out):
             for part in values["totals"].split(", "):
                 name, amps = re.fullmatch(r"(\S+) ([0-9.]+) mA", part).groups()
                 totals[name] = float(amps)
+        elif values.get("item"):
+            items.append((values["item"], float(values["item_share"])))
+        elif values.get("items"):
+            result = (int(values["items"]), int(values["others"]))
         elif text == "PASS":
             verdict = "PASS"
         elif values.get("fail"):
             verdict = values["fail"]
     if verdict is None or not shares or (status == 0) != (verdict == "PASS"):
         raise Miss(f"{log}: the grid-current check gave status {status} and no clear verdict")
+    if verdict != "PASS" and (result is None or result[0] != len(items)):
+        raise Miss(f"{log}: the grid-current check failed without a whole list of the straps and vias over the limit")
     for share, net, layer, place in shares:
         say(f"grid current: {net} {layer} worst {share:.1f}% of the DC limit at {place}")
-    return shares, totals, verdict
+    return shares, totals, verdict, items, 0 if result is None else result[1]
 
 
 def main():
@@ -422,8 +430,10 @@ def main():
         say(f"{rail}: worst drop {1e3 * drop:.2f} mV, {100 * drop / supply:.3f}% of {supply:g} V, at {place}")
 
     # Judge the current in straps and vias, and see that the taps carry the power that was solved
-    shares, totals, verdict = grid_current(args, solve_dir, supply, args.out)
+    shares, totals, verdict, items, grid_others = grid_current(args, solve_dir, supply, args.out)
     misses = [] if verdict == "PASS" else [f"grid current: {verdict}"]
+    # Misses that a strap or via over the limit explains, which a pending row can excuse by its place
+    explained = len(misses) if misses and grid_others == 0 else 0
     for rail, milliamps in totals.items():
         fed = milliamps * supply
         if abs(fed - solved["total"]) > 0.005 * solved["total"]:
@@ -507,6 +517,8 @@ def main():
     for share, net, layer, place in straps + vias:
         if share >= args.share:
             misses.append(f"{net} {layer} carries {share:.1f}% of its DC limit, not below {args.share:g}%")
+            if any(key.startswith(f"{net}/{layer}/") for key, _ in items):
+                explained += 1
 
     # Find the highest shift clock at which the drop and the current hold, where the power is over the design point
     if not args.calibrate and solved["total"] > design_point:
@@ -550,6 +562,9 @@ def main():
         stream.write("\n".join(lines) + "\n")
     say(f"report {path}")
     if misses:
+        for key, share in items:
+            say(f"FAIL item {key} {share:.1f}%")
+        say(f"result: FAIL, {len(items)} items over {args.share:g}%, {len(misses) - explained} other misses")
         raise Miss("; ".join(misses))
     say("PASS")
 
