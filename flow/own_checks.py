@@ -87,8 +87,10 @@ def main():
         opened, stands = judge(log_path, rows)
         if stands:
             print("\n".join(open(log_path, errors="replace").read().splitlines()[-10:]))
-            for reason in stands:
+            for reason in stands[:20]:
                 print(f"{args.label}: {check}: {reason}")
+            if len(stands) > 20:
+                print(f"{args.label}: {check}: {len(stands) - 20} more reasons, as above")
             print(f"{args.label}: {check} FAIL", flush=True)
             failed.append(check)
         else:
