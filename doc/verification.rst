@@ -268,6 +268,25 @@ Equivalence
 ``test_mode`` at 0 and unknown reference values left free. The sign-off command's own
 equivalence and RTL checks compare the final netlist.
 
+Own checks and open items
+-------------------------
+
+Each layout's own checks run after its sign-off run, through ``flow/own_checks.py``, and ``make signoff``
+runs them as a job of that layout. A failed check stands failed unless a row of ``signoff/pending`` names
+each item that it lists, with the figure up to which the row stands:
+
+.. code-block:: text
+
+   rev2-power_grid:VDD/Metal1/20.160,1485.320,466.560,1485.760  48.2%  tool: the sign-off's ir solve ...
+
+The key gives the layout, the check and the item as the check lists it. The grid-current and shift-power
+checks list each strap and via over the limit by net, layer and outline in um. Any other failure fails
+the check: an item on no row or over its row's figure, a failure that names no item (a missing tap, rails
+out of balance, a drop over its limit, a calibration miss), or a check that lists no items. A check whose
+failed items are all on rows is open. Its job is then not passed, and ``make signoff`` ends with "not
+signed off" and the open rows. A job whose sign-off command ends with SIGNOFF OPEN is reported the same
+way.
+
 Timed gate-level simulation
 ---------------------------
 
