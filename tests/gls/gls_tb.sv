@@ -18,9 +18,6 @@ module gls_tb;
   // cfg_clk starts at an offset that keeps its edges away from clk's
   localparam real PORT_PHASE = 7.3;
 
-  // Timing checks are judged again this long after a reset's release
-  localparam real RELEASE_WINDOW = 3 * PORT_PERIOD;
-
   // The canary's data changes this long before its clock edge, inside the setup limit of its own SDF
   localparam real CANARY_EDGE = 3.0;
   localparam real CANARY_LEAD = 0.1;
@@ -154,13 +151,13 @@ module gls_tb;
   end
 
   // Reset windows
-  // Each window runs from a reset's assertion until RELEASE_WINDOW after its release. Timing checks and
-  // unknown outputs in it are not judged, because registers clear at any point of the cycle. The main
-  // clock's outputs are exempt only in windows of rst_n, since cfg_rst_n leaves them alone.
+  // A window runs from a reset's assertion to the clock edge at which the synchronizers of a domain release
+  // it, which the reset monitor reports. The outputs of that domain are not judged inside it. In scan test the
+  // synchronizers are bypassed and the window ends at the release itself. The main clock's outputs are exempt
+  // only in windows of rst_n, since cfg_rst_n leaves them alone. The run script judges the timing checks
+  // against the assertions and releases written here.
   realtime main_window_until = 0.0;
   realtime port_window_until = 0.0;
-  realtime main_reset_from;
-  realtime port_reset_from;
 
   function automatic bit main_outputs_judged();
     return rst_n === 1'b1 && $realtime >= main_window_until;
@@ -178,38 +175,52 @@ module gls_tb;
     return judged && (!shift_mode || chains_filled);
   endfunction
 
-  task automatic record_window(input realtime from, input string label);
-    realtime ends;
-    ends = $realtime + RELEASE_WINDOW;
-    $fdisplay(windows, "window %0d %0d %s", longint'(from * 1000.0), longint'(ends * 1000.0), label);
-    $display("gls: %s window from %0.3f to %0.3f ns", label, from, ends);
+  function automatic longint picoseconds(input realtime value);
+    return longint'(value * 1000.0);
+  endfunction
+
+  task automatic record_reset(input string event_name, input string reset_name);
+    $fdisplay(windows, "%s %s %0d", event_name, reset_name, picoseconds($realtime));
+    $fflush(windows);
+    $display("gls: %s %s at %0.3f ns", reset_name, event_name == "assert" ? "asserted" : "released", $realtime);
   endtask
 
   always @(negedge rst_n) begin
-    main_reset_from = $realtime;
     main_window_until = 1.0e12;
     port_window_until = 1.0e12;
+    record_reset("assert", "rst_n");
   end
 
   always @(negedge cfg_rst_n) begin
-    port_reset_from = $realtime;
     port_window_until = 1.0e12;
+    record_reset("assert", "cfg_rst_n");
   end
 
   always @(posedge rst_n) begin
-    main_window_until = $realtime + RELEASE_WINDOW;
-    if (cfg_rst_n === 1'b1) begin
-      port_window_until = main_window_until;
+    record_reset("release", "rst_n");
+    if (shift_mode) begin
+      main_window_until = $realtime;
+      port_window_until = $realtime;
     end
-    record_window(main_reset_from, "rst_n");
   end
 
   always @(posedge cfg_rst_n) begin
-    if (rst_n === 1'b1) begin
-      port_window_until = $realtime + RELEASE_WINDOW;
+    record_reset("release", "cfg_rst_n");
+    if (shift_mode) begin
+      port_window_until = $realtime;
     end
-    record_window(port_reset_from, "cfg_rst_n");
   end
+
+  // The reset monitor calls this at the edge at which the last synchronizer of a domain releases it
+  function automatic void domain_released(input string domain, input realtime edge_time);
+    if (domain == "clk" && rst_n === 1'b1 && main_window_until > edge_time) begin
+      main_window_until = edge_time;
+      $display("gls: the synchronizers release clk at its edge of %0.3f ns", edge_time);
+    end else if (domain == "cfg_clk" && rst_n === 1'b1 && cfg_rst_n === 1'b1 && port_window_until > edge_time) begin
+      port_window_until = edge_time;
+      $display("gls: the synchronizers release cfg_clk at its edge of %0.3f ns", edge_time);
+    end
+  endfunction
 
   // Outputs that a reset pulls low
   // Each must be low within its delay from the assertion and stay low while the reset is asserted.
@@ -898,7 +909,9 @@ module gls_tb;
     if (windows == 0) begin
       give_up({"cannot write ", windows_file});
     end
-    $fdisplay(windows, "canary %0d", longint'(CANARY_EDGE * 1000.0));
+    $fdisplay(windows, "canary %0d", picoseconds(CANARY_EDGE));
+    $fdisplay(windows, "period clk %0d", picoseconds(test_name == "scan" ? SHIFT_PERIOD : MAIN_PERIOD));
+    $fdisplay(windows, "period cfg_clk %0d", picoseconds(test_name == "scan" ? SHIFT_PERIOD : PORT_PERIOD));
     $display("gls: %s run at the %s corner, clk reaches the registers %0.3f ns after its pin, cfg_clk %0.3f ns",
              test_name, corner, clk_arrival, cfg_clk_arrival);
     $display("gls: inputs change %s", corner == "fast" ? "as the clock reaches the registers" : "at the end of their budgets");
@@ -909,6 +922,11 @@ module gls_tb;
       "memory": run_memory();
       default: give_up({"unknown test ", test_name});
     endcase
+
+    // Every window must have ended
+    if (main_window_until > $realtime || port_window_until > $realtime) begin
+      error("no release edge was reported after the last reset, so outputs went unjudged");
+    end
 
     $fclose(windows);
     if (errors != 0) begin
