@@ -60,8 +60,29 @@ list=$out/files.f
   echo "tests/gls/gls_tb.sv"
 } > "$list"
 
+# Trace each reset through the netlist to the flip-flops, latches and SRAM pins that it clears or drives, and
+# write the monitor of the synchronizers' release edges. Scan test bypasses the synchronizers.
+resets=$(jq -r '.reset, .more_resets[]? | select(.active != "low") | .port' design.json)
+[ -z "$resets" ] || fail "reset $resets is not active low"
+resets=$(jq -r '.reset.port, .more_resets[]?.port' design.json)
+reach_options=(--constant test_mode=0 --constant scan_en=0)
+if [ "$test_name" = scan ]; then
+  reach_options=(--constant test_mode=1 --constant scan_en=1 --bypassed)
+fi
+reach_libraries=(--liberty "$cells/lib/sg13g2_stdcell_typ_1p20V_25C.lib")
+for macro in $(jq -r '.macros[]' design.json); do
+  reach_libraries+=(--liberty "$sram/lib/${macro}_typ_1p20V_25C.lib")
+done
+echo "$label: tracing $(echo $resets) in $netlist"
+# shellcheck disable=SC2086
+python3 tests/gls/reset_reach.py "$netlist" "$out/reach.txt" "$out/reset_monitor.sv" "${reach_libraries[@]}" \
+  --resets $resets "${reach_options[@]}" > "$out/reach.log" 2>&1 \
+  || { tail -5 "$out/reach.log"; fail "the resets could not be traced"; }
+grep -E " -> |by clock" "$out/reach.log" | sed "s/^gls reset reach: /$label: /" || true
+echo "$out/reset_monitor.sv" >> "$list"
+
 # Give the bench its test's inputs
-plusargs=("+test=$test_name" "+corner=$corner" "+windows=$out/windows.txt")
+plusargs=("+test=$test_name" "+corner=$corner" "+windows=$out/windows.txt" "+releases=$out/releases.txt")
 read -r -d '' -a arrivals < "$timing" || true
 plusargs+=("${arrivals[@]}")
 read -r -d '' -a limits < "$bounds" || true
@@ -141,7 +162,7 @@ log=$out/sim.log
 echo "$label: $netlist with $sdf ($delays delays), log in $log"
 start=$(date +%s)
 set +e
-poppy sim -f "$list" --top gls_tb --timescale 1ns/1ps --threads "$threads" --build-threads "$threads" \
+poppy sim -f "$list" --top gls_tb --top gls_reset_monitor --timescale 1ns/1ps --threads "$threads" --build-threads "$threads" \
   "${options[@]}" "${plusargs[@]}" 2>&1 | tee "$log" | grep --line-buffered -E "^gls:|^GLS"
 status=${PIPESTATUS[0]}
 set -e
@@ -153,9 +174,11 @@ if [ -n "$stopped" ]; then
   echo "$stopped" | awk -v label="$label" '{ print label ": timing checks stopped the run at " $4 + 0 " ps, behind " $5 " reported violations" }'
 fi
 # A run that reaches its end time exits 1 with its summary of checks and no error of its own
+ended_early=${stopped:+1}
 if [ -n "${GLS_END_AT:-}" ] && [ "$status" -eq 1 ] && grep -q "^\[tchk\] timing checks" "$log" \
     && ! grep -qE "^GLS (PASS|FAIL)|^poppy: error" "$log"; then
   echo "$label: the run ended at its end time, $GLS_END_AT ps"
+  ended_early=1
 fi
 if [ "$status" -ne 0 ] || ! grep -q "^GLS PASS" "$log"; then
   if [ "$mode" = probe ] && [ -n "$stopped" ] && ! grep -q "^gls: ERROR" "$log"; then
@@ -210,33 +233,106 @@ elif ! awk -F'\t' -v at="$canary_at" '$2 == "gls_tb.timing_canary" && $4 == "$se
   miss "the canary's setup violation at $canary_at ps is not reported, so the simulator applied no timing checks"
 fi
 
-# Judge the design's violations against the synchronizers and the reset windows
-if [ -f "$out/violations.tsv" ]; then
-  awk -F'\t' -v label="$label" -v checks="$out/checks.txt" '
-    FILENAME ~ /synchronizers/ { if ($0 !~ /^#/ && NF >= 2) { stage[++stages] = $1; reason[$1] = $2 }; next }
-    FILENAME ~ /windows/ {
-      split($0, field, " ")
-      if (field[1] == "window") { from[++windows] = field[2]; ends[windows] = field[3]; name[windows] = field[4] }
+# Judge the design's violations. A listed synchronizer stage is exempt for the checks that its line names. A
+# reset's window runs from its assertion to its release where the reset clears a flip-flop itself, and to the
+# edge at which a synchronizer's output rose again where the flip-flop is behind that synchronizer. It exempts
+# the flip-flops, latches and SRAM pins that the reset clears or drives, and for two periods of the domain's
+# clock after the assertion the data pins in that domain that the cleared outputs reach through logic. The
+# first period of each clock is exempt too, since every register starts at a random value at time zero.
+if [ ! -f "$out/violations.tsv" ]; then
+  :
+elif [ ! -f "$out/windows.txt" ] || [ ! -f "$out/releases.txt" ]; then
+  miss "the bench wrote no reset times, or the monitor no release edges"
+else
+  set +e
+  awk -F'\t' -v label="$label" -v checks="$out/checks.txt" -v ended_early="${ended_early:-0}" '
+    BEGIN { for (i = 1; i < ARGC; i++) position[ARGV[i]] = i }
+    { file = position[FILENAME] }
+    file == 1 {
+      if ($0 !~ /^#/ && NF >= 3) { stage[++stages] = $1; kinds[$1] = " " $2 " "; reason[$1] = $3 }
       next
     }
-    FNR == 1 { next }
-    $2 == "gls_tb.timing_canary" { print $1, "timing_canary", $4, $6, $5, $7, "canary" > checks; next }
-    {
+    file == 2 {
+      split($0, field, " ")
+      if (field[1] == "window") { source[++sources] = field[2]; reset[field[2]] = field[3]; domain[field[2]] = field[4]; kind[field[2]] = field[5] }
+      else if (field[1] == "cleared" || field[1] == "driven") member[field[2], field[3]] = 1
+      else if (field[1] == "behind") behind[field[2], field[3]] = 1
+      else if (field[1] == "domain") clock_of[field[2]] = field[3]
+      else { print label ": unparsed line of the reset trace: " $0; bad = 1 }
+      next
+    }
+    file == 3 {
+      split($0, field, " ")
+      if (field[1] == "canary") next
+      else if (field[1] == "period") period[field[2]] = field[3]
+      else if (field[1] == "assert") { count = ++asserts[field[2]]; asserted[field[2], count] = field[3]; released[field[2], count] = -1 }
+      else if (field[1] == "release" && asserts[field[2]]) released[field[2], asserts[field[2]]] = field[3]
+      else { print label ": unparsed line of the bench reset times: " $0; bad = 1 }
+      next
+    }
+    file == 4 {
+      split($0, field, " ")
+      if (field[1] != "release" || field[4] == "") { print label ": unparsed line of the release edges: " $0; bad = 1; next }
+      count = ++rises[field[2]]; rise_edge[field[2], count] = field[3]; rise_at[field[2], count] = field[4]
+      next
+    }
+    file == 5 && FNR == 1 {
+      for (clock in period) if (shortest == "" || period[clock] + 0 < shortest + 0) shortest = period[clock]
+      for (i = 1; i <= sources; i++) {
+        name = source[i]
+        if (!(domain[name] in period)) { print label ": the bench gives no period of " domain[name]; bad = 1 }
+        for (k = 1; k <= asserts[reset[name]]; k++) {
+          from = asserted[reset[name], k]; until = released[reset[name], k]
+          if (until < 0) until = 1e18
+          else if (kind[name] == "stage") {
+            ends = ""
+            for (r = 1; r <= rises[name]; r++) if (rise_at[name, r] + 0 > until + 0) { ends = rise_edge[name, r]; break }
+            if (ends == "" && ended_early) ends = 1e18
+            else if (ends == "") { print label ": no release edge of " name " after " reset[name] " rose at " until " ps"; bad = 1; ends = until }
+            until = ends
+          }
+          window[++windows] = name; opens[windows] = from; closes[windows] = until
+          settles[windows] = from + 2 * period[domain[name]]
+          printf "%s: window of %s in %s through %s from %.0f to %s\n", label, reset[name], domain[name], name, from, \
+            until < 1e18 ? sprintf("%.0f ps", until) : "the end of the run"
+        }
+      }
+      next
+    }
+    file == 5 && $2 == "gls_tb.timing_canary" { print $1, "timing_canary", $4, $6, $5, $7, "canary" > checks; next }
+    file == 5 {
       total++
       instance = $2; sub(/^gls_tb\.dut\./, "", instance); sub(/^\\/, "", instance)
+      check = $4; sub(/^\$/, "", check)
+      fires = $5 + 0 > $6 + 0 ? $5 + 0 : $6 + 0
       for (i = 1; i <= stages; i++) {
-        if (index(instance, stage[i]) == 1) {
+        if (index(instance, stage[i]) == 1 && (kinds[stage[i]] ~ / all / || index(kinds[stage[i]], " " check " "))) {
           synchronized[stage[i]]++
           print $1, instance, $4, $6, $5, $7, "synchronizer" > checks
           next
         }
       }
-      for (i = 1; i <= windows; i++) {
-        if ($1 + 0 >= from[i] + 0 && $1 + 0 <= ends[i] + 0) {
-          windowed[name[i]]++
-          print $1, instance, $4, $6, $5, $7, name[i] "_window" > checks
-          next
-        }
+      verdict = ""
+      for (j = 1; j <= windows && verdict == ""; j++) {
+        name = window[j]
+        if (((name, instance) in member) && fires >= opens[j] && fires <= closes[j]) verdict = name "/cleared"
+      }
+      for (j = 1; j <= windows && verdict == ""; j++) {
+        name = window[j]
+        if (((name, instance) in behind) && fires >= opens[j] && fires <= settles[j]) verdict = name "/behind"
+      }
+      if (verdict != "") {
+        split(verdict, part, "/")
+        exempt[reset[part[1]] " in " domain[part[1]]]++
+        by_source[verdict]++
+        print $1, instance, $4, $6, $5, $7, verdict > checks
+        next
+      }
+      clock = instance in clock_of && clock_of[instance] in period ? clock_of[instance] : ""
+      if (fires <= (clock != "" ? period[clock] : shortest) + 0) {
+        started[clock != "" ? clock : "an unknown clock"]++
+        print $1, instance, $4, $6, $5, $7, "start" > checks
+        next
       }
       failed++
       print $1, instance, $4, $6, $5, $7, "judged" > checks
@@ -247,11 +343,22 @@ if [ -f "$out/violations.tsv" ]; then
     }
     END {
       for (i = 1; i <= stages; i++) if (synchronized[stage[i]]) print label ": " synchronized[stage[i]] " exempt on " stage[i] ", " reason[stage[i]]
-      for (kind in windowed) print label ": " windowed[kind] " exempt in " kind " windows"
-      print label ": " total + 0 " violations in the design, " failed + 0 " outside the exemptions"
-      exit failed > 0
-    }' tests/gls/synchronizers.txt "$out/windows.txt" "$out/violations.tsv" || [ "$mode" = probe ] \
-    || miss "timing violations outside the exemptions"
+      for (verdict in by_source) {
+        split(verdict, part, "/")
+        print label ": " by_source[verdict] " exempt " (part[2] == "cleared" ? "cleared or driven by " : "behind flip-flops cleared by ") part[1]
+      }
+      for (pair in exempt) print label ": " exempt[pair] " exempt in windows of " pair
+      for (clock in started) print label ": " started[clock] " exempt in the first period of " clock
+      print label ": " total + 0 " violations in the design, " failed + 0 " judged outside the exemptions"
+      exit bad ? 2 : failed > 0
+    }' tests/gls/synchronizers.txt "$out/reach.txt" "$out/windows.txt" "$out/releases.txt" "$out/violations.tsv"
+  status=$?
+  set -e
+  if [ "$status" -eq 1 ] && [ "$mode" != probe ]; then
+    miss "timing violations outside the exemptions"
+  elif [ "$status" -gt 1 ]; then
+    miss "the violations could not be judged"
+  fi
 fi
 
 if [ "$failures" -ne 0 ]; then
