@@ -75,7 +75,7 @@ gls-reset-delays: $(addprefix $(GLS_DIR)/timing_,slow.args typ.args fast.args)
 	@cat $(addprefix $(GLS_DIR)/reset_,slow.txt typ.txt fast.txt)
 
 # Every fault must fail its run
-gls-fault: gls-hold-fault $(addprefix gls-setup-fault-,$(GLS_SETUP_CORNERS))
+gls-fault: gls-hold-fault $(addprefix gls-setup-fault-,$(GLS_SETUP_CORNERS)) gls-reset-fault
 
 # A copy of the fast SDF with one hold-critical delay raised must fail the traffic run, by a timing violation on
 # that register or by wrong packet bytes. The run stops behind its 20th reported violation or bench error.
@@ -154,6 +154,56 @@ gls-setup-fault-$(1): $(GLS_DIR)/setup/path_$(1).txt
 	  $(GLS_SETUP_TOLERANCE)
 endef
 $(foreach corner,$(GLS_SETUP_CORNERS),$(eval $(call gls_setup_fault,$(corner))))
+
+# Faults inside the reset windows. The wire into the D pin of u_cfg_reset_to_clk's second stage, the clk
+# register that cfg_rst_n changes, is raised in one transition so that the data lands in the middle of the
+# window of its setup check, as for the setup-window fault. Its D pin falls at the clk edge after cfg_rst_n
+# asserts, and a raised fall must fail the traffic run with violations while cfg_rst_n is asserted. It rises at
+# the first edges after a release, and a raised rise must fail the run with violations within four clk periods
+# after the edge at which u_control_reset_sync releases the register, or after cfg_rst_n's release. Where rst_n
+# clears the register, its falls are exempt.
+GLS_RESET_FAULT_LAUNCH = u_cfg_reset_to_clk.first_stage$$_DFF_PP0_
+GLS_RESET_FAULT_CAPTURE = u_cfg_reset_to_clk.q$$_DFF_PP0_
+GLS_RESET_FAULT_STAGE = u_control_reset_sync.second_stage
+GLS_RESET_FAULT_WITHIN = 45720
+GLS_RESET_FAULT_assertion = fall --windows $(GLS_DIR)/reset_fault/assertion_$(1)/windows.txt --inside cfg_rst_n
+GLS_RESET_FAULT_release = rise --releases $(GLS_DIR)/reset_fault/release_$(1)/releases.txt \
+  --windows $(GLS_DIR)/reset_fault/release_$(1)/windows.txt --after $(GLS_RESET_FAULT_STAGE) --within $(GLS_RESET_FAULT_WITHIN)
+
+.PHONY: gls-reset-fault $(foreach corner,$(GLS_SETUP_CORNERS),gls-reset-fault-assertion-$(corner) gls-reset-fault-release-$(corner))
+gls-reset-fault: $(foreach corner,$(GLS_SETUP_CORNERS),gls-reset-fault-assertion-$(corner) gls-reset-fault-release-$(corner))
+
+define gls_reset_path
+$(GLS_DIR)/reset_fault/path_$(1).txt: $(GLS_DIR)/inputs.sha $(GLS_SDF_$(1)) tests/gls/setup_timing.tcl
+	@mkdir -p $$(@D)
+	@echo '$$(GLS_RESET_FAULT_LAUNCH) $$(GLS_RESET_FAULT_CAPTURE)' > $(GLS_DIR)/reset_fault/pair_$(1).txt
+	@python3 tests/gls/setup_fault.py field $(GLS_SDF_$(1)) $(GLS_DELAYS_$(1)) $(GLS_DIR)/reset_fault/timer_$(1).sdf
+	@GLS_CORNER=$(1) GLS_NETLIST=$(GLS_NETLIST) GLS_SDF=$(GLS_DIR)/reset_fault/timer_$(1).sdf \
+	  GLS_CANDIDATES=$(GLS_DIR)/reset_fault/pair_$(1).txt GLS_PATHS=$$@.new \
+	  $$(LAYOUT_RUN) tests/gls/setup_timing.tcl > $(GLS_DIR)/reset_fault/timing_$(1).log 2>&1 \
+	  || { tail -20 $(GLS_DIR)/reset_fault/timing_$(1).log; exit 1; }
+	@grep -h "^gls setup timing" $(GLS_DIR)/reset_fault/timing_$(1).log
+	@rm -f $(GLS_DIR)/reset_fault/timer_$(1).sdf
+	@mv $$@.new $$@
+endef
+$(foreach corner,$(GLS_SETUP_CORNERS),$(eval $(call gls_reset_path,$(corner))))
+
+define gls_reset_fault
+gls-reset-fault-$(2)-$(1): $(GLS_DIR)/reset_fault/path_$(1).txt $(GLS_DIR)/timing_$(1).args $(GLS_DIR)/bounds_$(1).args \
+    $(GLS_DIR)/case/gls.cfg
+	@python3 tests/gls/setup_fault.py place $$< $$(word 1,$$(call GLS_RESET_FAULT_$(2),$(1))) $(GLS_DIR)/reset_fault/$(2)_$(1).txt
+	@python3 tests/gls/raise_delay.py $(GLS_SDF_$(1)) $(GLS_DIR)/reset_fault/$(2)_$(1).sdf '$$(GLS_RESET_FAULT_CAPTURE)' D \
+	  "$$$$(awk '$$$$1 == "rise" { rise = $$$$NF } $$$$1 == "fall" { fall = $$$$NF } END { print rise "," fall }' $(GLS_DIR)/reset_fault/$(2)_$(1).txt)"
+	@echo "gls reset fault: traffic at the $(1) corner with the $(2) raised, log in $(GLS_DIR)/reset_fault/$(2)_$(1).log"
+	@if GLS_NETLIST=$(GLS_NETLIST) GLS_SDF=$(GLS_DIR)/reset_fault/$(2)_$(1).sdf GLS_TIMING=$(GLS_DIR)/timing_$(1).args \
+	  GLS_BOUNDS=$(GLS_DIR)/bounds_$(1).args GLS_OUT=$(GLS_DIR)/reset_fault/$(2)_$(1) GLS_CASES=$(GLS_DIR)/case \
+	  tools/gls.sh traffic $(1) > $(GLS_DIR)/reset_fault/$(2)_$(1).log 2>&1; then \
+	  echo "gls reset fault: FAIL, the run passed with the raised wire"; exit 1; fi
+	@grep -m3 -E "violation" $(GLS_DIR)/reset_fault/$(2)_$(1).log
+	@python3 tests/gls/setup_fault.py judge $(GLS_DIR)/reset_fault/$(2)_$(1).txt $(GLS_DIR)/reset_fault/$(2)_$(1).log \
+	  $(GLS_DIR)/reset_fault/$(2)_$(1)/checks.txt $(GLS_SETUP_TOLERANCE) $$(wordlist 2,99,$$(call GLS_RESET_FAULT_$(2),$(1)))
+endef
+$(foreach corner,$(GLS_SETUP_CORNERS),$(foreach kind,assertion release,$(eval $(call gls_reset_fault,$(corner),$(kind)))))
 
 # Runs whose simulator applied no timing checks must fail: once with the checks turned off, once without the
 # design's SDF

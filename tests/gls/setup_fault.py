@@ -164,6 +164,33 @@ def pick(options):
     os.replace(options.out + ".new", options.out)
 
 
+# Raise the one timed path's wire in one transition only, so that only the data changes of that transition land
+# in the middle of the window of the capture flip-flop's check, and the other transition keeps its delay
+def place(options):
+    paths = read_paths(options.paths)
+    if len(paths) != 1:
+        fail(f"{len(paths)} timed paths in {options.paths}, expected one")
+    (launch, capture), edges = next(iter(paths.items()))
+    edge = edges[options.transition]
+    opens = edge["edge"] - edge["setup"] - edge["arrival"]
+    width = edge["setup"] + min(edge["hold"], 0.0)
+    if width <= 0.0:
+        fail(f"the {options.transition} check of {capture} has no window, setup {edge['setup']} ns and hold {edge['hold']} ns")
+    amount = opens + width / 2.0
+    with open(options.out + ".new", "w") as writer:
+        writer.write(f"launch {launch}\ncapture {capture}\n")
+        for transition in ("rise", "fall"):
+            timed = edges[transition]
+            raised = amount if transition == options.transition else 0.0
+            writer.write(f"{transition} arrival {timed['arrival']:.4f} edge {timed['edge']:.4f} setup {timed['setup']:.4f} "
+                         f"hold {timed['hold']:.4f} raise {raised:.4f}\n")
+    say(f"path {launch}/Q -> {capture}/D, {options.transition} at D {edge['arrival']:.4f} ns after the launch edge, capture "
+        f"edge {edge['edge']:.4f} ns, setup {edge['setup']:.4f} ns, hold {edge['hold']:.4f} ns, so the wire's "
+        f"{options.transition} is raised by {edge['edge']:.4f} - {edge['setup']:.4f} - {edge['arrival']:.4f} + "
+        f"{width / 2.0:.4f} = {amount:.4f} ns")
+    os.replace(options.out + ".new", options.out)
+
+
 def read_path(name):
     path = {}
     for line in open(name):
@@ -214,7 +241,7 @@ def judge(options):
     # The data must change inside the window, where the timed delays put it
     lead = first["clock"] - first["data"]
     expected = {transition: (path[transition]["setup"] - min(path[transition]["hold"], 0.0)) * 500.0
-                for transition in ("rise", "fall")}
+                for transition in ("rise", "fall") if path[transition]["raise"] != 0.0}
     nearest = min(expected, key=lambda transition: abs(expected[transition] - lead))
     closes = max(-path[nearest]["hold"] * 1000.0, 0.0)
     say(f"{len(rows)} setup violations at {capture}, the first: D changed at {first['data']} ps and CLK rose at "
@@ -225,12 +252,66 @@ def judge(options):
         f"{expected[nearest]:.0f} ps as timed, so the simulated change is {lead - expected[nearest]:+.0f} ps off it")
     if abs(lead - expected[nearest]) > options.tolerance:
         fail(f"the simulated data change is over {options.tolerance} ps off the timed one")
-    if first["clock"] != int(path["first_edge"]):
+    if "first_edge" in path and first["clock"] != int(path["first_edge"]):
         say(f"note: the first violation is at the edge of {first['clock']} ps, the probe's first change was "
             f"captured at {path['first_edge']} ps")
-    say(f"{len(rows)} of the {path['violations']} violations that the probe's data changes foretell, "
-        f"{len(errors)} bench errors, none before the first violation")
+    if "violations" in path:
+        say(f"{len(rows)} of the {path['violations']} violations that the probe's data changes foretell, "
+            f"{len(errors)} bench errors, none before the first violation")
+    else:
+        say(f"{len(rows)} violations, {len(errors)} bench errors, none before the first violation")
+    if options.inside:
+        inside(options, rows)
+    if options.after:
+        after(options, rows)
     say(f"the run failed on the setup violation at {capture}, as it must")
+
+
+def read_times(name, kind):
+    if not os.path.isfile(name):
+        fail(f"no {kind} in {name}")
+    return [line.split() for line in open(name) if line.strip()]
+
+
+# Every judged violation must fall while the reset is asserted
+def inside(options, rows):
+    times = read_times(options.windows, "reset times")
+    spans = []
+    for field in times:
+        if field[0] == "assert" and field[1] == options.inside:
+            spans.append([int(field[2]), None])
+        elif field[0] == "release" and field[1] == options.inside and spans:
+            spans[-1][1] = int(field[2])
+    for row in rows:
+        span = [span for span in spans if span[0] <= row["clock"] and (span[1] is None or row["clock"] <= span[1])]
+        if not span:
+            fail(f"the violation at {row['clock']} ps is not while {options.inside} is asserted")
+    first = min(row["clock"] for row in rows)
+    say(f"every judged violation fell while {options.inside} was asserted, the first "
+        f"{(first - max(span[0] for span in spans if span[0] <= first)) / 1000.0:.3f} ns after its assertion")
+
+
+# Every judged violation must fall within the given time after a release: an edge at which the synchronizer
+# released its domain, or the release of a reset that reaches the register through its data alone. The first must
+# follow the synchronizer's first release edge.
+def after(options, rows):
+    edges = sorted(int(field[2]) for field in read_times(options.releases, "release edges")
+                   if field[0] == "release" and field[1].startswith(options.after))
+    if not edges:
+        fail(f"no release edge of {options.after} in {options.releases}")
+    releases = []
+    if options.windows:
+        releases = sorted(int(field[2]) for field in read_times(options.windows, "reset times") if field[0] == "release")
+    first = min(row["clock"] for row in rows)
+    if first <= edges[0] or first - edges[0] > options.within:
+        fail(f"the first violation at {first} ps is not within {options.within} ps after the first release edge of "
+             f"{options.after} at {edges[0]} ps")
+    for row in rows:
+        earlier = [time for time in edges + releases if time < row["clock"]]
+        if not earlier or row["clock"] - max(earlier) > options.within:
+            fail(f"the violation at {row['clock']} ps is not within {options.within} ps after a release")
+        kind = "edge of " + options.after if max(earlier) in edges else "release of a reset"
+        say(f"violation at {row['clock']} ps, {(row['clock'] - max(earlier)) / 1000.0:.3f} ns after the {kind}")
 
 
 def main():
@@ -261,8 +342,18 @@ def main():
     command.add_argument("log")
     command.add_argument("checks")
     command.add_argument("tolerance", type=int)
+    command.add_argument("--windows", help="the bench's reset times")
+    command.add_argument("--inside", help="a reset that every judged violation must fall within")
+    command.add_argument("--releases", help="the monitor's release edges")
+    command.add_argument("--after", help="a synchronizer that every judged violation must follow")
+    command.add_argument("--within", type=int, default=0, help="picoseconds after the synchronizer's release edge")
+    command = commands.add_parser("place")
+    command.add_argument("paths")
+    command.add_argument("transition", choices=("rise", "fall"))
+    command.add_argument("out")
     options = parser.parse_args()
-    {"candidates": candidates, "field": field, "probe": probe, "pick": pick, "judge": judge}[options.command](options)
+    {"candidates": candidates, "field": field, "probe": probe, "pick": pick, "judge": judge,
+     "place": place}[options.command](options)
 
 
 if __name__ == "__main__":
