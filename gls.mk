@@ -78,14 +78,17 @@ gls-reset-delays: $(addprefix $(GLS_DIR)/timing_,slow.args typ.args fast.args)
 gls-fault: gls-hold-fault $(addprefix gls-setup-fault-,$(GLS_SETUP_CORNERS)) gls-reset-fault
 
 # A copy of the fast SDF with one hold-critical delay raised must fail the traffic run, by a timing violation on
-# that register or by wrong packet bytes. The run stops behind its 20th reported violation or bench error.
+# that register or by wrong packet bytes. The run stops behind its 200th reported violation or 20th bench error.
+# The limit counts the exempt violations of the first period too (31 at the fast corner on revision 2's
+# layout), so it must stay well above them, or the run stops before the canary's edge.
+GLS_FAULT_STOP_AFTER = 200
 gls-hold-fault: $(GLS_DIR)/timing_fast.args $(GLS_DIR)/bounds_fast.args $(GLS_SDF_fast) $(GLS_DIR)/case/gls.cfg
 	@mkdir -p $(GLS_DIR)/fault
 	@python3 tests/gls/raise_delay.py $(GLS_SDF_fast) $(GLS_DIR)/fault/fast.sdf '$(GLS_FAULT_INSTANCE)' $(GLS_FAULT_PIN) \
 	  $(GLS_FAULT_DELAY)
 	@echo "gls fault: traffic at the fast corner, log in $(GLS_DIR)/fault/run.log"
 	@if GLS_NETLIST=$(GLS_NETLIST) GLS_SDF=$(GLS_DIR)/fault/fast.sdf GLS_TIMING=$(GLS_DIR)/timing_fast.args \
-	  GLS_BOUNDS=$(GLS_DIR)/bounds_fast.args GLS_OUT=$(GLS_DIR)/fault/traffic_fast GLS_CASES=$(GLS_DIR)/case GLS_STOP_AFTER=20 tools/gls.sh traffic fast \
+	  GLS_BOUNDS=$(GLS_DIR)/bounds_fast.args GLS_OUT=$(GLS_DIR)/fault/traffic_fast GLS_CASES=$(GLS_DIR)/case GLS_STOP_AFTER=$(GLS_FAULT_STOP_AFTER) tools/gls.sh traffic fast \
 	  > $(GLS_DIR)/fault/run.log 2>&1; then \
 	  echo 'gls fault: FAIL, the run passed with $(GLS_FAULT_DELAY) ns more on $(GLS_FAULT_INSTANCE)/$(GLS_FAULT_PIN)'; exit 1; fi
 	@grep -E "violation .* on $(subst $$,.,$(subst [,.,$(subst ],.,$(GLS_FAULT_INSTANCE))))|ERROR.*(packet|scrambl)" \
