@@ -257,9 +257,12 @@ that covers it.
        so from a random start the clearing registers, the clock-gate latches
        and the SRAM pins report violations that are no faults.
      - medium
-     - Checks are judged outside each reset's window, both stages of every
-       synchronizer are exempt by name with the reason, a raised hold delay
-       must fail the run, and a run whose checks were not applied fails.
+     - A reset's window exempts only what the reset clears or drives, as
+       traced from the netlist, and ends at the edge at which its
+       synchronizer releases the domain. First stages are exempt by name
+       with the reason. A raised hold delay and delays raised inside a
+       ``cfg_rst_n`` window and after a release must fail the run, and a run
+       whose checks were not applied fails.
      - The timed gate-level simulation and its faults
    * - R27
      - A buffer on a clock net or a sized clock cell changes the frozen

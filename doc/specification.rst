@@ -907,11 +907,20 @@ assertion to its outputs going low that :doc:`interface` gives. It runs each res
 together at 200 ns with an access in the first cycle after each, 11 symbols of 64QAM rate 7/8 to
 packets compared with the model, and a scan shift through all eight chains at 25 MHz.
 
-A timing violation or an unknown output fails the run, except in both stages of each synchronizer,
-which take asynchronous inputs by design, and from each reset's assertion until 150 ns after its
-release, while registers clear at any point of the cycle. The scan data pins' checks are left out of
-the functional runs, because the kit's models check them whatever ``scan_en`` is. :doc:`verification`
-lists the exemptions, the faults that must fail the run and the run times.
+A timing violation or an unknown output fails the run, with these exceptions. The first stage of
+each synchronizer takes an asynchronous input by design. A reset's window runs from its assertion to
+the clock edge at which the synchronizer of each domain releases that domain, and exempts only the
+flip-flops, latches and SRAM pins that the reset clears or drives there, as traced from the netlist,
+because they clear at any point of the cycle and are held until that edge. The data pins in that
+domain that the cleared outputs reach through logic are exempt for two clock periods after the
+assertion, and the outputs that the reset clears are not judged until the edge. ``cfg_rst_n`` clears
+nothing in the ``clk`` domain, so every ``clk`` register is judged while it is asserted. From the
+release edge on, recovery, removal and the synchronizers' second stages are judged as synchronous
+checks, except for the recovery and removal of a reset synchronizer's second stage, which the raw
+reset releases while its D pin still holds 0. The first clock period of a run is exempt, because
+every register starts at a random value. The scan data pins' checks are left out of the functional
+runs, because the kit's models check them whatever ``scan_en`` is. :doc:`verification` lists the
+exemptions, the faults that must fail the run and the run times.
 
 Decoupling (release 1.6)
 ------------------------

@@ -321,15 +321,32 @@ A timing violation fails the run, apart from these exemptions:
 
    * - Exempt
      - Reason
-   * - Both stages of ``u_clk_reset_sync``, ``u_ack_reset_sync`` and ``u_cfg_reset_sync``
-     - The first stage takes the asynchronous release, and the second is cleared by the raw reset.
-   * - Both stages of ``u_cfg_reset_to_clk``, ``u_registers.u_request_sync`` and
+   * - Every check of the first stages of ``u_clk_reset_sync``, ``u_control_reset_sync``,
+       ``u_ack_reset_sync`` and ``u_cfg_reset_sync``
+     - The first stage takes the raw reset's release, which is asynchronous to its clock.
+   * - Recovery and removal of the second stages of those four synchronizers
+     - The raw reset clears and releases the second stage while its D pin still holds the first stage's
+       0, so it stays low whatever the outcome. Its setup and hold checks are judged.
+   * - Every check of the first stages of ``u_cfg_reset_to_clk``, ``u_registers.u_request_sync`` and
        ``u_cfg_port.u_ack_sync``
-     - The first stage samples a level from the other clock. The second stage is exempt with it.
-   * - Every check from a reset's assertion until 150 ns after its release, and the outputs that reset
-       clears in that time
-     - Registers clear at any point of the cycle, so registers without reset, clock-gate latches and SRAM
-       pins see changes that are no fault.
+     - The first stage samples a level from the other clock, or ``cfg_rst_n`` itself. The second stage's
+       input is a path in its own clock, so it is judged.
+   * - Every check of a flip-flop, latch or SRAM whose pin a reset clears or drives, from the reset's
+       assertion to the clock edge at which the synchronizer in front of it releases it
+     - The flip-flop clears at any point of the cycle and is held until that edge. Where the raw reset
+       clears it, as in a synchronizer's own stages and in scan test, where the synchronizers are
+       bypassed, the window ends at the release itself.
+   * - Checks of the data pins in the same domain that the cleared outputs reach through logic, for two
+       periods of the domain's clock after the assertion
+     - Those outputs change at any point of the cycle. The reset tree reaches every flip-flop within its
+       bound of 3.0 ns (:doc:`specification`, Reset tree), and the cleared outputs pass the logic within
+       a period.
+   * - Every check in the first period of each clock of a run
+     - The simulator starts every register at a random value at time zero, as at power-up, and the data
+       settles through the logic within that period.
+   * - The outputs that a reset clears, from its assertion to the edge at which the synchronizers of their
+       domain have released it (the main clock's outputs in windows of ``rst_n`` only)
+     - They are held low by the reset, and :doc:`interface` bounds their fall separately.
    * - The checks on the flip-flops' scan data pins (``SCD``) in the traffic run
      - The kit's models check ``SCD`` whatever ``scan_en`` is, and the first ``cfg_clk`` flip-flop of a
        chain takes its ``SCD`` from the lockup latch, which follows ``clk``. The functional constraints
@@ -337,6 +354,16 @@ A timing violation fails the run, apart from these exemptions:
    * - ``scan_out`` in the traffic run
      - It shows the last flip-flop of each chain, which can hold data loaded from a memory word that was
        never written. The scan run judges it.
+
+``tests/gls/reset_reach.py`` traces each reset port through every gate whose output the reset decides,
+with ``test_mode`` and ``scan_en`` at their values in the run, to the clear, data and SRAM pins that it
+reaches. A flip-flop that the raw reset clears and whose output clears other flip-flops is the
+synchronizer's stage that releases their domain. The tracer writes the lists and a monitor module,
+which reports the clock edge at which each such stage's output rises. The bench writes each reset's
+assertion and release and its clock periods, and the run script judges every reported violation
+against them. The run reports the exempt counts by synchronizer, by reset and domain and in the first
+period, and the number judged. It fails on a line of these files that it cannot read, on a window
+without a release edge, and when the bench ends with a window still open.
 
 ``tests/gls/synchronizers.txt`` lists the synchronizer stages. The run also fails unless the simulator
 reports every cell, path delay, wire and timing check of the SDF applied (the wires to the block's own
@@ -358,16 +385,26 @@ before the edge would lie past it. The run must fail on that flip-flop's setup c
 change within 5 ps of the middle of the window, and the check's log line gives both times and the limit
 (``runs/gls-2.rst``).
 
+The reset faults, at the slow and the fast corner, raise the wire into the D pin of
+``u_cfg_reset_to_clk``'s second stage in one transition, by the same rule. Its D pin falls only at the
+``clk`` edge after ``cfg_rst_n`` asserts, and rises only at the first edges after a release. With the
+fall raised, the traffic run must fail on that register's setup check alone, with every violation while
+``cfg_rst_n`` is asserted. With the rise raised, it must fail with every violation within four ``clk``
+periods after the edge at which ``u_control_reset_sync`` releases the register, or after the release of
+``cfg_rst_n``. Where ``rst_n`` clears the register, its falls are exempt.
+
 The checks of the bench were seen to fail on bad inputs. With ``clk``'s arrival given 6 ns late,
 ``cell_ready`` moved inside its 4.6 ns budget. With the slow corner's delays and the fast corner's reset
 delays, ``cfg_ack``, ``pkt_valid`` and ``cell_ready`` were still high at the end of their delays.
 
 Every run passed on the four routed layouts below, with SDF files written from each layout's sign-off
 parasitics by the layout tool (``write_sdf`` with unused arcs computed, so that the clear and scan paths
-have delays). Every exempt violation fell in a reset window. They are checks at the power-up reset, and
-setup checks of registers without reset (in the Viterbi decoder, the byte deinterleaver and other units)
-within 4 ns after ``rst_n`` asserted. Run times are wall-clock on the shared machine, with up to five runs
-side by side. ``make gls`` takes 2.5 to 3 minutes a layout with ``-j2``.
+have delays). These runs were judged under wider exemptions, which spared every check from a reset's
+assertion until 150 ns after its release and both stages of every synchronizer, and they have not been
+run under the present ones. Their exempt violations are checks at the power-up reset, and setup checks
+of registers without reset (in the Viterbi decoder, the byte deinterleaver and other units) within 4 ns
+after ``rst_n`` asserted. Run times are wall-clock on the shared machine, with up to five runs side by
+side. ``make gls`` takes 2.5 to 3 minutes a layout with ``-j2``.
 
 .. list-table::
    :header-rows: 1
@@ -404,11 +441,11 @@ on the first packet's bytes with the RS decoder's error flag set. No timing chec
 itself, because its data settles before the delayed clock's setup window. ``make gls-nochecks`` failed as
 it must on release 1.2 and on ECO 3's main block, in 8 and 9 s.
 
-In the release run (release-6) the final ECO 3 layouts passed as own checks of their sign-off
-configurations, with the SDF of their hand-off views. On release 1.2's the traffic runs took 129 and
-141 s (31 exempt at the slow corner) and the scan runs 10 and 5 s; on the derivative's 146 and 122 s
-(114 exempt at the slow corner) and 13 and 6 s (3 exempt at the fast corner). Both faults and both
-runs without checks failed as they must.
+In the release run (release-6), under the same exemptions, the final ECO 3 layouts passed as own
+checks of their sign-off configurations, with the SDF of their hand-off views. On release 1.2's the
+traffic runs took 129 and 141 s (31 exempt at the slow corner) and the scan runs 10 and 5 s; on the
+derivative's 146 and 122 s (114 exempt at the slow corner) and 13 and 6 s (3 exempt at the fast
+corner). Both faults and both runs without checks failed as they must.
 
 The simulator reports the solution of the negative timing limits as infeasible on the 14 SRAMs, and there
 it takes their negative setup limits as zero. That is stricter than the limits, never looser.
@@ -551,4 +588,6 @@ of 1 ns. Revision 2's runs
 therefore read the views' SDF with each macro's ``A_CLK`` arcs copied to ``A_BIST_CLK``
 (``tests/gls/bist_clock_arcs.py``). A stuck bit in the 256x64 must fail the memory run with that macro and the
 bit's address, and the 256x64's read arcs raised into its capture register's setup window must fail it on
-setup violations there alone (run record rev2-gls-1).
+setup violations there alone (run record rev2-gls-1). On revision 2's layout every violation of these runs
+fell in the first 8 ns of the run, within 4 ns of an ``rst_n`` assertion, or on a synchronizer's first
+stage, and none after a release edge or while ``cfg_rst_n`` alone was asserted (run record gls-windows-1).

@@ -511,6 +511,16 @@ the runs that decided something follow the table.
      - 0
      - 31,668 (22,160 synthesized)
      - 55.16% (53.28% at the floorplan)
+   * - gls-windows-1
+     - 896efa6 to 7197e3c
+     - the timed simulation's reset windows traced from the netlist and ended at each synchronizer's release edge, exempt counts by reset and domain on revision 2 at three corners, and faults inside a ``cfg_rst_n`` window and after a release
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -562,3 +572,4 @@ Records
    rev2-power-1
    rev2-drc-1
    rev2-4
+   gls-windows-1
