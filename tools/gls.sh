@@ -299,6 +299,9 @@ else
       }
       next
     }
+    file == 5 && (NF != 8 || $4 !~ /^\$[a-z]+$/ || $1 $5 $6 $7 !~ /^[0-9]+$/) {
+      print label ": unparsed line of the violation report: " $0; bad = 1; next
+    }
     file == 5 && $2 == "gls_tb.timing_canary" { print $1, "timing_canary", $4, $6, $5, $7, "canary" > checks; next }
     file == 5 {
       total++
