@@ -81,9 +81,8 @@ Results
 
 The runs read revision 2's routed netlist in ``build/rev2/flow/finish`` with the SDF files that
 ``make sdf-rev2`` wrote from the parasitics of the sign-off run of that layout. ``make rev2-own-gls``
-ran the six traffic and scan runs in 18 minutes at four threads and stopped at the hold fault (see
-Faults). With the fault's limit raised, ``make gls-fault gls-nochecks`` with revision 2's settings ran
-the rest in 30 minutes, and ``make rev2-own-gls_memory`` passed in 2.2 minutes. The table gives each
+passed in 45 minutes at four threads, every fault failing as it must, and ``make rev2-own-gls_memory``
+in 2.1 minutes. A first pass of ``make rev2-own-gls`` stopped at the hold fault (see Faults). The table gives each
 run's violations under the former rule (every reset window with its tail, every synchronizer stage)
 and under the present one, on the same simulation. Every run passed under both, and no violation
 is judged now.
@@ -211,8 +210,9 @@ failed as they must.
 Checks seen to fail
 -------------------
 
-The judging failed on an unparsed line in the release edges, on a missing release edge of
-``u_clk_reset_sync`` and on a missing clock period. With an empty monitor the bench failed because no
+The judging failed on an unparsed line in the release edges, on a row of the violation report with a
+field missing or a time that is not a number, on a missing release edge of ``u_clk_reset_sync`` and on
+a missing clock period. With an empty monitor the bench failed because no
 release edge came after the last reset, and the run script because the monitor wrote no release edges.
 The tracer failed with ``test_mode`` at 1 and no bypass given, since no stage then releases a domain,
 and on a reset port that the netlist lacks. The fault verdicts failed when the release fault's report
