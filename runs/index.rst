@@ -512,7 +512,7 @@ the runs that decided something follow the table.
      - 31,668 (22,160 synthesized)
      - 55.16% (53.28% at the floorplan)
    * - gls-windows-1
-     - 896efa6 to 7197e3c
+     - 896efa6 to fb100d9
      - the timed simulation's reset windows traced from the netlist and ended at each synchronizer's release edge, exempt counts by reset and domain on revision 2 at three corners, and faults inside a ``cfg_rst_n`` window and after a release
      - n/a
      - n/a
