@@ -216,10 +216,11 @@ says = "A_BIST_EN changed to 1"
 
 # The survivor RAM's wrapper with its test_mode inputs tied to their functional values, so that its macro
 # takes whatever scan state reaches its enables. The shift access count on the edited netlist must name it;
-# the check prints its first miss, the macro's enable, and counts the accesses in its window lines.
+# the check prints its first miss, the macro's port accesses in the first window, and counts them in its
+# window lines.
 [[fault]]
 name = "macro_accessed_in_scan_test"
 build = "python3 tests/faults/rev2_ungated_macro.py build/rev2/flow/finish/wellfleet_fec.v build/rev2/flow/finish/ungated.v && mv build/rev2/flow/finish/ungated.v build/rev2/flow/finish/wellfleet_fec.v"
 needs = ["build/rev2/flow/finish/wellfleet_fec.v"]
 command = "make rev2-own-shift_access"
-says = "u_viterbi.u_survivor_ram.u_macro has port_enable"
+says = "u_viterbi.u_survivor_ram.u_macro has port_access"
