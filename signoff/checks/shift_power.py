@@ -264,8 +264,10 @@ def worst_drop(path, volts):
     return worst
 
 
-def grid_current(args, solve_dir, supply, out):
-    """Run the grid-current check on a solve and return its worst share per layer and its tap totals."""
+def grid_current(args, solve_dir, supply, out, listed=False):
+    """Run the grid-current check on a solve and return its worst share per layer, its tap totals and its
+    verdict, and where listed is set, the straps and vias that it lists over the limit and its count of
+    other misses."""
     folder = os.path.join(out, "power_grid")
     log = os.path.join(folder, "run.log")
     os.makedirs(folder, exist_ok=True)
@@ -306,7 +308,9 @@ def grid_current(args, solve_dir, supply, out):
         raise Miss(f"{log}: the grid-current check failed without a whole list of the straps and vias over the limit")
     for share, net, layer, place in shares:
         say(f"grid current: {net} {layer} worst {share:.1f}% of the DC limit at {place}")
-    return shares, totals, verdict, items, 0 if result is None else result[1]
+    if listed:
+        return shares, totals, verdict, items, 0 if result is None else result[1]
+    return shares, totals, verdict
 
 
 def main():
@@ -430,7 +434,7 @@ def main():
         say(f"{rail}: worst drop {1e3 * drop:.2f} mV, {100 * drop / supply:.3f}% of {supply:g} V, at {place}")
 
     # Judge the current in straps and vias, and see that the taps carry the power that was solved
-    shares, totals, verdict, items, grid_others = grid_current(args, solve_dir, supply, args.out)
+    shares, totals, verdict, items, grid_others = grid_current(args, solve_dir, supply, args.out, listed=True)
     misses = [] if verdict == "PASS" else [f"grid current: {verdict}"]
     # Misses that a strap or via over the limit explains, which a pending row can excuse by its place
     explained = len(misses) if misses and grid_others == 0 else 0
