@@ -521,6 +521,26 @@ the runs that decided something follow the table.
      - n/a
      - n/a
      - n/a
+   * - rev2-5
+     - 28208f4, bf8d93b
+     - revision 2's layout with the test clock on the macro branch, signed off by the command without the release bars (29 of 31 checks; the record lacks the wire length, a fault's text corrected and the faults run again), and its own checks through the checks job of make signoff
+     - +0.191
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - 31,980 (22,146 synthesized)
+     - 55.24% (53.28% at the floorplan)
+   * - own-checks-1
+     - a1bedea to e40ee9b
+     - own checks judged against pending rows by item and figure, open rows failing make signoff, the bridged-rail rows retried on sign-off 1.6d with both ECO 4 layouts rebuilt, and the rail-cut fault through rev2-own-checks and the checks job
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -573,3 +593,5 @@ Records
    rev2-drc-1
    rev2-4
    gls-windows-1
+   rev2-5
+   own-checks-1
