@@ -110,13 +110,13 @@ loop of own-checks-1 and the timed simulation of gls-windows-1, and the shift-mo
    * - shift_access
      - PASS, no macro enabled or accessed in four windows
    * - memory_test_power
-     - still running when this record was written
+     - PASS, worst step line RAM 6 step 11 at 36.83 mW (37.17 in rev2-power-1), drop 1.375% and 1.455% at 1.25 times, worst strap 22.5% (``VSS`` Metal1)
    * - power_basis
-     - not yet run when this record was written
+     - PASS, counted peak 31.82 mW (31.93 in rev2-power-1), drop 0.804% and 0.973% (1.005% and 1.217% at 1.25 times), worst strap 19.4% where the sign-off's files give the bridged rail 48.2%; worst shift window 22.93 mW, 0.632% and 0.735%, 8.4%
 
 Not checked
 -----------
 
 The release bars, the sign-off command's peak memory and the full-DRC job were not run on this layout,
-although the sign-off's own DRC ran the same 862 rules. The counted power figures of rev2-power-1 come from the layout before the test
-clock moved.
+although the sign-off's own DRC ran the same 862 rules. The integration and power-grid notes keep
+rev2-power-1's figures, from the layout before the test clock moved, which are slightly higher.

@@ -39,12 +39,12 @@ writes instead (`runs/power-basis-1.rst`).
 | Utilization at floorplan | 53%; derivative 65% | 53.28% | 65.00% | own check |
 | Outline | 1.4:1; derivative 1:1 | 3795.36 x 2710.26 um (release 1.0's) | 2899.68 x 2899.68 um | sign-off |
 | Routing, DRC with the kit's extra rules, LVS | clean | 0 violations, 862 rules 0 markers, clean | 0 violations, 862 rules 0 markers, clean | sign-off; full DRC |
-| Peak power, sustained workload: sign-off; counted | measured | 28.40 mW; 31.93 mW (rev2-power-1) | 27.35 mW; 30.77 mW | sign-off; power basis |
-| Static IR drop at the counted peak, VDD and VSS | <= 1.6% | 0.81%, 0.98% (rev2-power-1) | 0.91%, 1.09% | power basis |
-| Static IR drop at 1.25 x the counted peak | <= 2% | 1.01%, 1.22% (rev2-power-1) | 1.14%, 1.36% | power basis |
-| Supply EM at the counted peak, worst strap and via | < 70% of DC limit | 19.7%, 3.4% (rev2-power-1) | 12.8%, 3.3% | power basis |
-| Memory test, worst step (counted): power, drop at 1.25 x, EM | <= 2%, < 70% | 37.17 mW; 1.39%, 1.48%; 20.8% (rev2-power-1) | no memory test | own check |
-| Scan shift, worst window (counted): power, drop, EM | <= 1.6%, < 70% | 22.79 mW; 0.65%, 0.74%; 8.4% (rev2-power-1) | 37.34 mW; 0.87%, 1.06%; 12.3% | own check |
+| Peak power, sustained workload: sign-off; counted | measured | 28.40 mW; 31.82 mW | 27.35 mW; 30.77 mW | sign-off; power basis |
+| Static IR drop at the counted peak, VDD and VSS | <= 1.6% | 0.80%, 0.97% | 0.91%, 1.09% | power basis |
+| Static IR drop at 1.25 x the counted peak | <= 2% | 1.01%, 1.22% | 1.14%, 1.36% | power basis |
+| Supply EM at the counted peak, worst strap and via | < 70% of DC limit | 19.4%, 3.4% | 12.8%, 3.3% | power basis |
+| Memory test, worst step (counted): power, drop at 1.25 x, EM | <= 2%, < 70% | 36.83 mW; 1.38%, 1.46%; 22.5% | no memory test | own check |
+| Scan shift, worst window (counted): power, drop, EM | <= 1.6%, < 70% | 22.93 mW; 0.63%, 0.74%; 8.4% | 37.34 mW; 0.87%, 1.06%; 12.3% | own check |
 | SRAM accesses in scan shift and capture | 0 | 0 in every window | 5.5 to 6.7 a cycle | own check |
 | Memory test of all 14 SRAMs | passes, reports faults | 435,258 cycles; 41 injected faults found (rev2-bench-1) | no memory test | bench |
 | Coverage, lines and branches; mutants, all and control | >= 90%; 26 of 30, 14 of 20 | 99.4%, 99.2%; 29 of 30, 20 of 20 | 99.6%, 99.3%; 29 of 30, 20 of 20 | sign-off |
