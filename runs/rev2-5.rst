@@ -78,7 +78,15 @@ Own checks
 ----------
 
 ``make signoff SIGNOFF_ONLY=checks-rev2`` then ran every own check of revision 2 on this run, with the
-loop of own-checks-1 and the timed simulation of gls-windows-1, and the shift-mode hold and reset timing:
+loop of own-checks-1 and the timed simulation of gls-windows-1, and the shift-mode hold and reset timing.
+The job passed in 167 minutes, beside other runs, at a peak of 4.66 GB, over the job list's 3.5 GB:
+
+.. code-block:: text
+
+   checks-rev2: rev2 own-checks: PASS, 14 checks
+   jobs: PASS: 1 of 1 jobs passed, table in build/jobs/summary.tsv
+   jobs: partial run, so not signed off
+
 
 .. list-table::
    :header-rows: 1
