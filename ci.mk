@@ -34,8 +34,8 @@ ci-vectors:
 	@cp model/*.py $(CI_DIR)/vectors/model/
 	@cp tests/cases/gen_vectors.py $(CI_DIR)/vectors/tests/cases/
 	python3 $(CI_DIR)/vectors/tests/cases/gen_vectors.py
-	@committed=$$(cd tests/cases && ls *.cells *.packets *.cfg); \
-	regenerated=$$(cd $(CI_DIR)/vectors/tests/cases && ls *.cells *.packets *.cfg); \
+	@committed=$$(cd tests/cases && ls *.cells *.packets *.cfg *.counts); \
+	regenerated=$$(cd $(CI_DIR)/vectors/tests/cases && ls *.cells *.packets *.cfg *.counts); \
 	if [ "$$committed" != "$$regenerated" ]; then \
 	  echo "vectors: the generator writes other files than tests/cases holds"; \
 	  diff <(echo "$$committed") <(echo "$$regenerated"); \

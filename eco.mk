@@ -26,7 +26,8 @@ ECO1_DESIGN_EDIT = .files |= map($$root + .) | .bench.files |= map($$root + .) |
 # the vectors from the patched model
 $(ECO1_DIR)/source.sha: FORCE
 	$(call refresh_stamp,$(ECO1_PATCH) $(shell find $(ECO1_STAMPED) -type f -not -path 'tests/cases/*.cells' \
-	  -not -path 'tests/cases/*.packets' -not -path 'tests/cases/*.cfg' -not -path 'tests/gls/*' | sort))
+	  -not -path 'tests/cases/*.packets' -not -path 'tests/cases/*.cfg' -not -path 'tests/cases/*.counts' \
+	  -not -path 'tests/gls/*' | sort))
 
 $(ECO1_DIR)/source.done: $(ECO1_DIR)/source.sha
 	@rm -rf $(ECO1_SRC) $@
@@ -38,7 +39,8 @@ $(ECO1_DIR)/source.done: $(ECO1_DIR)/source.sha
 	@python3 $(ECO1_SRC)/model/carrier_table.py $(ECO1_DIR)/generated/carrier_position.sv $(ECO1_SRC)/tests/cases/carrier_table.hex
 	@cmp $(ECO1_DIR)/generated/carrier_position.sv $(ECO1_SRC)/rtl/carrier_position.sv \
 	  || { echo "eco1: rtl/carrier_position.sv in the patch is not what its generator writes"; exit 1; }
-	@rm -f $(ECO1_SRC)/tests/cases/*.cells $(ECO1_SRC)/tests/cases/*.packets $(ECO1_SRC)/tests/cases/*.cfg
+	@rm -f $(ECO1_SRC)/tests/cases/*.cells $(ECO1_SRC)/tests/cases/*.packets $(ECO1_SRC)/tests/cases/*.cfg \
+	  $(ECO1_SRC)/tests/cases/*.counts
 	@python3 $(ECO1_SRC)/tests/cases/gen_vectors.py > $(ECO1_DIR)/vectors.log 2>&1 \
 	  || { tail -20 $(ECO1_DIR)/vectors.log; exit 1; }
 	@tail -1 $(ECO1_DIR)/vectors.log

@@ -371,7 +371,7 @@ trip for every modulation and rate, every interleave length, impaired channels a
 vectors. It exits with 1 on any failure. Run ``python3 tests/cases/gen_vectors.py`` to rewrite the
 vectors, which the script then reads back and checks against the model's receiver.
 
-Each case has three files:
+Each case has four files:
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +387,9 @@ Each case has three files:
    * - ``<case>.cfg``
      - lines of ``key value``: ``modulation``, ``rate``, ``interleave`` (the register codes),
        ``symbols``, ``errored``, ``corrected``, ``delivered``, ``frame_symbol``
+   * - ``<case>.counts``
+     - the bytes corrected in each delivered packet, in delivery order, one a line in hex after a comment line, 0 for
+       a packet that could not be corrected
 
 Every source packet starts with 0x47, holds its packet number (32 bits, MSB first) in bytes 1 to 4,
 and is filled with seeded random bytes. The counts are the model's, from reset to the end of the

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Receiver test vectors
-# Writes <case>.cells, .packets and .cfg for every case from the reference model, deterministically,
+# Writes <case>.cells, .packets, .cfg and .counts for every case from the reference model, deterministically,
 # then reads them back and checks the model's receiver against them. Usage: gen_vectors.py [case ...]
 
 import os
@@ -16,6 +16,7 @@ import receiver  # noqa: E402
 import transmitter  # noqa: E402
 
 EXTRA_PACKETS = 4
+COUNTS_HEADER = "// bytes corrected in each delivered packet, in hex, written by tests/cases/gen_vectors.py\n"
 
 # name: modulation, rate, interleave code, symbols, impairment
 CASES = {
@@ -73,6 +74,10 @@ def write_case(name, stimulus):
     with open(os.path.join(HERE, name + ".cfg"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
+    # write the bytes corrected in each delivered packet, in delivery order, 0 for a flagged one
+    with open(os.path.join(HERE, name + ".counts"), "w") as handle:
+        handle.write(COUNTS_HEADER + "".join(f"{int(count):02x}\n" for count in result["corrected"]))
+
 
 def read_config(name):
     config = {}
@@ -92,6 +97,11 @@ def check_case(name, clean):
     with open(os.path.join(HERE, name + ".packets")) as handle:
         expected = bytes(int(line, 16) for line in handle)
     expected = [expected[k:k + isdbt.PACKET_BYTES] for k in range(0, len(expected), isdbt.PACKET_BYTES)]
+    with open(os.path.join(HERE, name + ".counts")) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0] + "\n" != COUNTS_HEADER:
+        faults.append("counts file lacks its header")
+    counts = [int(line, 16) for line in lines[1:]]
     if words.size != config["symbols"] * isdbt.CARRIERS:
         faults.append(f"{words.size} cells for {config['symbols']} symbols")
 
@@ -109,6 +119,10 @@ def check_case(name, clean):
         faults.append(f"errored {sum(result['errors'])}, cfg says {config['errored']}")
     if sum(result["corrected"]) != config["corrected"]:
         faults.append(f"corrected {sum(result['corrected'])}, cfg says {config['corrected']}")
+    if counts != [int(count) for count in result["corrected"]]:
+        faults.append(f"counts file gives {counts}, the model {[int(count) for count in result['corrected']]}")
+    if sum(counts) != config["corrected"]:
+        faults.append(f"counts file sums to {sum(counts)}, cfg says {config['corrected']}")
     if len(packets) < 6:
         faults.append(f"only {len(packets)} packets delivered")
     if not result["locked"]:
@@ -135,7 +149,7 @@ def main(names):
         print(f"gen_vectors: {name}: building", flush=True)
         write_case(name, build(name))
         faults, config = check_case(name, CASES[name][4] is None)
-        size = sum(os.path.getsize(os.path.join(HERE, name + suffix)) for suffix in (".cells", ".packets", ".cfg"))
+        size = sum(os.path.getsize(os.path.join(HERE, name + suffix)) for suffix in (".cells", ".packets", ".cfg", ".counts"))
         total += size
         summary = ", ".join(f"{key} {value}" for key, value in config.items())
         print(f"gen_vectors: {name}: {summary}, {size} bytes", flush=True)
