@@ -354,7 +354,9 @@ Registers are 16 bits wide. Bits that are not listed read 0.
      - CORRECTED
      - RO
      - 0x0000
-     - Bytes corrected by the RS decoder, added codeword by codeword. Stops at 0xFFFF.
+     - Bytes corrected by the RS decoder, added codeword by codeword, 0 for a packet delivered with ``pkt_error``.
+       A packet's count is added after its first 186 bytes are taken, and no later than PACKETS counts the packet.
+       Stops at 0xFFFF.
    * - 0x07
      - CLEAR
      - WO

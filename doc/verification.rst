@@ -521,8 +521,18 @@ is taken by the ``memory`` run, since the sign-off command allows twelve runs. T
 ``registers`` run's checks, with the sweep of unmapped addresses starting at 0x0B and the test registers checked
 against their map instead, and then runs the memory tests below. The source and the packet checker treat a memory
 test as ``rst_n``: a burst in progress and a packet in delivery are dropped, where release 1.6's bench would call
-``cell_ready`` falling inside a burst a failure. These are the only changes, and the other eleven runs are release
-1.6's.
+``cell_ready`` falling inside a burst a failure.
+
+The ``noisy_stalls`` run decodes the noisy case a second time after its long stalls, as a count pass. CORRECTED is
+cleared, and each packet is held at byte 94 for one and a half of the first pass's mean packet periods and at byte
+185 for 8 cycles. The first hold lets the decoder work ahead, so the next packet's corrections are waiting while the
+second holds the packet's last byte in the block. CORRECTED is read during every first hold and must equal the sum of
+the counts in ``noisy.counts`` (the model's count for each packet) of the packets before it. The pass then checks
+the packets, counters and total as the first pass does, and fails unless at least half of the packets followed the
+one before within 4 cycles, which shows that the decoder was ahead. The fault ``corrected_count_unheld`` of
+revision 2's sign-off configuration loads the RS decoder's count in every cycle but the one that releases the
+packet, so a held packet reports the next one's count. The count pass fails on it at its second read, while the first
+pass of the run passes. These two runs are the only changes, and the other ten runs are release 1.6's.
 
 A memory test is started and judged through the register port alone. The bench never uses a ``cfg_clk`` edge
 within 0.2 ns of a ``clk`` edge, so it knows the first ``clk`` edge after each sampling edge, and the difference

@@ -309,6 +309,18 @@ module wellfleet_fec_tb;
   int longest_stall = 0;
   longint last_packet_cycle = 0;
 
+  // Count pass holds
+  // Byte 185 is held for a few cycles, so the packet's last byte waits in the block after the decoder has sent it.
+  localparam int MIDDLE_POSITION = 94;
+  localparam int END_POSITION = 185;
+  localparam int END_HOLD_CYCLES = 8;
+  localparam int FOLLOW_CYCLES = 4;
+  int counts_first_packet = 0;
+  int counts_released = 0;
+  longint end_hold_until = -1;
+  longint last_byte_cycle = -1;
+  int packets_followed = 0;
+
   // Draw from low to high with the stall seed
   function automatic int draw(input int low, input int high);
     return low + int'($unsigned($random(stall_seed)) % (high - low + 1));
@@ -442,6 +454,10 @@ module wellfleet_fec_tb;
         if (packet_position == 0) begin
           packet_flagged = pkt_error;
           sync_cycles.push_back(cycle);
+          if (ready_mode == 4 && packets_delivered > counts_first_packet
+              && cycle - last_byte_cycle <= FOLLOW_CYCLES) begin
+            packets_followed = packets_followed + 1;
+          end
         end else if (pkt_error !== packet_flagged) begin
           fail($sformatf("pkt_error changed to %b on byte %0d of a packet", pkt_error, packet_position));
         end
@@ -449,6 +465,7 @@ module wellfleet_fec_tb;
         packet_position = packet_position + 1;
         if (packet_position == PACKET_BYTES) begin
           packet_position = 0;
+          last_byte_cycle = cycle;
           judge_packet();
         end
       end
@@ -459,6 +476,14 @@ module wellfleet_fec_tb;
       pkt_ready <= 1'b1;
     end else if (ready_mode == 2) begin
       pkt_ready <= packet_position != PACKET_BYTES - 1 || cycle + 1 == release_cycle;
+    end else if (ready_mode == 4) begin
+      if (packet_position != END_POSITION) begin
+        end_hold_until = -1;
+      end else if (end_hold_until < 0) begin
+        end_hold_until = cycle + END_HOLD_CYCLES;
+      end
+      pkt_ready <= !((packet_position == MIDDLE_POSITION && counts_released <= packets_delivered - counts_first_packet)
+                     || (packet_position == END_POSITION && cycle < end_hold_until));
     end else if (ready_mode == 3) begin
 
       // Alternate a short flow window with a long stall
@@ -933,6 +958,115 @@ module wellfleet_fec_tb;
     end
     check_counters({name, " after a restart"});
     expect_register(ADDRESS_CORRECTED, corrected, "CORRECTED after a restart");
+  endtask
+
+  // Bytes corrected in each packet that the model delivers, in delivery order
+  localparam int COUNT_CAPACITY = 1024;
+  logic [7:0] count_store [0:COUNT_CAPACITY-1];
+  int case_counts = 0;
+
+  task automatic load_counts(input string name);
+    int sum;
+    for (int index = 0; index < COUNT_CAPACITY; index++) begin
+      count_store[index] = '1;
+    end
+    $readmemh({case_dir, name, ".counts"}, count_store);
+    case_counts = 0;
+    sum = 0;
+    while (case_counts < COUNT_CAPACITY && count_store[case_counts] !== '1) begin
+      sum = sum + int'(count_store[case_counts]);
+      case_counts = case_counts + 1;
+    end
+    if (case_counts != case_delivered || sum != case_corrected) begin
+      fail($sformatf("%s%s.counts gives %0d packets and %0d bytes, the .cfg %0d and %0d", case_dir, name, case_counts,
+                     sum, case_delivered, case_corrected));
+    end
+  endtask
+
+  // Decode a case again and read CORRECTED in the middle of every packet
+  // Each packet is held there for one and a half of the earlier run's packet periods, so the decoder works ahead and
+  // the next packet's corrections are waiting while a packet's last byte is held in the block.
+  task automatic run_counts(input string name);
+    int cells;
+    int delivered_start;
+    int errored_start;
+    int good_start;
+    int running;
+    int hold_cycles;
+    longint hold_start;
+    logic [15:0] value;
+
+    // Time the holds from the earlier run
+    if (sync_cycles.size() < 2) begin
+      fail("no packet period to time the count pass's holds from");
+    end
+    hold_cycles = int'(1.5 * real'(sync_cycles[sync_cycles.size() - 1] - sync_cycles[0]) / (sync_cycles.size() - 1));
+
+    // Restart the case as a new stream with cleared counters
+    load_settings(name);
+    load_counts(name);
+    load_cells(name, 0, cells);
+    load_packets(name);
+    current_segment = segment_count - 1;
+    aligned = 1'b0;
+    configure(config_word(case_modulation, case_rate, case_interleave));
+    register_write(ADDRESS_CLEAR, 16'h0001);
+    count_delivered_base = packets_delivered;
+    count_errored_base = packets_errored;
+    expect_register(ADDRESS_CORRECTED, 16'h0000, "CORRECTED before the count pass");
+    delivered_start = packets_delivered;
+    errored_start = packets_errored;
+    good_start = packets_good;
+    counts_first_packet = packets_delivered;
+    counts_released = 0;
+    packets_followed = 0;
+    note($sformatf("count pass of %s: each packet held %0d cycles at byte %0d and %0d cycles at byte %0d", name,
+                   hold_cycles, MIDDLE_POSITION, END_HOLD_CYCLES, END_POSITION));
+    ready_mode = 4;
+    send_symbols(0, cells / CELLS_PER_SYMBOL, 1'b0, 24);
+
+    // Read CORRECTED at every packet's middle byte
+    running = 0;
+    for (int packet = 0; packet < case_delivered; packet++) begin
+      while (!(packets_delivered - delivered_start == packet && packet_position == MIDDLE_POSITION)) begin
+        @(negedge clk);
+        if (source_done() && cycle - last_packet_cycle > 60000 && cycle - burst_start_cycle > 60000) begin
+          fail($sformatf("output quiet after %0d of %0d packets of the count pass", packets_delivered - delivered_start,
+                         case_delivered));
+        end
+      end
+      hold_start = cycle;
+      register_read(ADDRESS_CORRECTED, value);
+      if (value !== 16'(running)) begin
+        fail($sformatf("CORRECTED reads %0d in packet %0d of the count pass, expected %0d", value, packet, running));
+      end
+      running = running + int'(count_store[packet]);
+      while (cycle < hold_start + hold_cycles) begin
+        @(negedge clk);
+      end
+      counts_released = packet + 1;
+    end
+
+    // Check the whole pass
+    wait_delivered(delivered_start + case_delivered);
+    ready_mode = 0;
+    wait_cycles(8000);
+    if (packets_delivered - delivered_start != case_delivered || packets_errored - errored_start != case_errored
+        || packets_good - good_start != case_delivered - case_errored) begin
+      fail($sformatf("count pass: %0d packets delivered, %0d correct, %0d errored, expected %0d, %0d and %0d",
+                     packets_delivered - delivered_start, packets_good - good_start, packets_errored - errored_start,
+                     case_delivered, case_delivered - case_errored, case_errored));
+    end
+    check_counters("count pass");
+    expect_register(ADDRESS_CORRECTED, 16'(case_corrected), "CORRECTED after the count pass");
+
+    // Check that the decoder worked ahead
+    if (packets_followed < (case_delivered - 1) / 2) begin
+      fail($sformatf("count pass: only %0d of %0d packets followed the one before within %0d cycles", packets_followed,
+                     case_delivered - 1, FOLLOW_CYCLES));
+    end
+    note($sformatf("count pass: %0d CORRECTED reads matched the model's counts, %0d of %0d packets followed at once",
+                   case_delivered, packets_followed, case_delivered - 1));
   endtask
 
   // Registers without traffic
@@ -1911,7 +2045,7 @@ module wellfleet_fec_tb;
         run_case(test_name, 1);
       end
       "noisy_stalls": begin
-        watchdog_cycles = 600000;
+        watchdog_cycles = 1200000;
         stall_seed = 5;
         long_stall_min = 15000;
         long_stall_max = 20000;
@@ -1921,6 +2055,7 @@ module wellfleet_fec_tb;
           fail($sformatf("no stall of %0d cycles held a byte", long_stall_min));
         end
         note($sformatf("%0d stalls of %0d cycles or more held a byte", long_stalls, long_stall_min));
+        run_counts("noisy");
       end
       "64qam_r12_i0": begin
         watchdog_cycles = 600000;
