@@ -214,6 +214,15 @@ patch = "tests/faults/rev2_bist_enable_with_access.patch"
 command = "make rev2-bench"
 says = "A_BIST_EN changed to 1"
 
+# The count that the RS decoder reports for a packet, loaded in every cycle but the one that releases it. The
+# change shows only while a packet's last byte waits in the block with the next packet's corrections loaded,
+# which the count pass of the noisy_stalls run sets up for every packet.
+[[fault]]
+name = "corrected_count_unheld"
+patch = "tests/faults/rev2_corrected_count_unheld.patch"
+command = "make rev2-bench"
+says = "of the count pass, expected"
+
 # The survivor RAM's wrapper with its test_mode inputs tied to their functional values, so that its macro
 # takes whatever scan state reaches its enables. The shift access count on the edited netlist must name it;
 # the check prints its first miss, the macro's port accesses in the first window, and counts them in its
