@@ -541,6 +541,16 @@ the runs that decided something follow the table.
      - n/a
      - n/a
      - n/a
+   * - count-pass-1
+     - 46b8bc2, 1b8b1bd
+     - revision 2's bench reads CORRECTED packet by packet in a count pass of noisy_stalls, catching a fault in the RS decoder's reported count; function checks and the 13 faults through the sign-off command
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -595,3 +605,4 @@ Records
    gls-windows-1
    rev2-5
    own-checks-1
+   count-pass-1
